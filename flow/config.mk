@@ -75,6 +75,7 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 
+export FDM_LEAF_SLEW_LIMIT   = 45
 export FDM_SKEW_TOLERANCE    = 9
 export FDM_SKEW_BUFFER       = BUFx4_ASAP7_75t_L
 export FDM_SRAM_CLOCK_LEAD   = 70

@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set split_index 0
 
 # CLOCK NETWORK QUERIES
 proc net_driver {net} {
@@ -58,6 +59,60 @@ proc add_clock_buffer {load master name x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   return [$inst findITerm A]
+}
+
+# LONG LEAF NETS
+# A few leaf nets of the tree builder carry 150 um of resistive wire, and the
+# registers at their far end see about 80 ps of clock slew at the typical
+# corner, beyond the specification's 60. Such a net is cut in two by location
+# while a register on it is above FDM_LEAF_SLEW_LIMIT at the slow corner. The
+# far half gets a driver of its own, fed from the same net as the first, so
+# its registers stay at the same depth of the tree.
+set slew_limit $::env(FDM_LEAF_SLEW_LIMIT)
+for {set round 0} {$round < 5} {incr round} {
+  set long_nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || [get_property $pin slew_max] <= $slew_limit} continue
+    set net [$iterm getNet]
+    dict set long_nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $long_nets {
+    set driver [[net_driver $net] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks [concat [lrange [$iterm getAvgXY] 1 2] [list $iterm]] }
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set x 0
+    set y 0
+    foreach sink $far {
+      incr x [lindex $sink 0]
+      incr y [lindex $sink 1]
+    }
+    set name clkbuf_split_[incr split_index]
+    set inst [odb::dbInst_create $block [$driver getMaster] $name]
+    set half [odb::dbNet_create $block ${name}_net]
+    $half setSigType CLOCK
+    [$inst findITerm A] connect [[cell_input $driver] getNet]
+    [$inst findITerm Y] connect $half
+    foreach sink $far {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $half
+    }
+    $inst setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  estimate_parasitics -placement
+  puts "Long leaf nets: $count split"
+  if {$count == 0} break
 }
 
 # SINK GROUPS

@@ -18,6 +18,6 @@ foreach entry $::sram_clock_pins {
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"
 
-# The tree is routed on M5 to M7 and estimated on M5.
-set_routing_layers -clock M5-M7
+# The tree is routed from M4 up (the platform's clock layers) and estimated on
+# M5, which is far closer to it than the platform's average wire.
 set_wire_rc -clock -layer M5
