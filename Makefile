@@ -88,11 +88,36 @@ SCAN_EDIT ?=
 scan-shift:
 	SCAN_SHIFT_DIR=$(WORK)/scan_shift scripts/scan_shift.sh $(abspath $(SCAN_ODB)) $(SCAN_EDIT)
 
+# SUPPLY FEED POINTS
+# The bump array in signoff/fdm.bumps.toml follows the M9 straps of the
+# floorplan. 'make bumps' writes it again; check-bumps fails when the committed
+# file differs, and must also be seen to fail:
+#   make check-bumps BUMPS_FILE=tests/cases/stale_bumps.toml
+BUMPS_FILE ?= signoff/fdm.bumps.toml
+BUMP_RUN    = openroad -no_init -no_splash -threads 1 -exit scripts/bump_sources.tcl
+
+.PHONY: bumps check-bumps
+bumps: floorplan
+	BUMP_ODB=$(OUT)/floorplan.odb BUMP_TOML=$(CURDIR)/signoff/fdm.bumps.toml $(BUMP_RUN)
+
+check-bumps: floorplan
+	BUMP_ODB=$(OUT)/floorplan.odb BUMP_TOML=$(WORK)/bumps.toml $(BUMP_RUN)
+	@if diff -u $(BUMPS_FILE) $(WORK)/bumps.toml; then \
+	  echo "bumps: $(BUMPS_FILE) matches the floorplan"; \
+	else \
+	  echo "BUMPS CHECK FAILED: $(BUMPS_FILE) differs from the floorplan's bump array"; exit 1; \
+	fi
+
 # SIGN-OFF
-# Rebuilds every stage to GDS, then runs the sign-off command and the own checks.
+# Rebuilds every stage to GDS, then runs the sign-off command and the own
+# checks. Every step runs; the target fails if any of them failed.
 .PHONY: signoff
 signoff: final
-	signoff run signoff/fdm.toml -j $(NUM_CORES) --out $(WORK)/signoff/fdm
-	$(MAKE) check-slvt SLVT_ODB=$(OUT)/final.odb
-	$(MAKE) reset-xcheck
-	$(MAKE) scan-shift SCAN_ODB=$(OUT)/final.odb
+	@failed=0; \
+	signoff run signoff/fdm.toml -j $(NUM_CORES) --out $(WORK)/signoff/fdm || failed=1; \
+	$(MAKE) check-bumps || failed=1; \
+	$(MAKE) check-floorplan || failed=1; \
+	$(MAKE) check-slvt SLVT_ODB=$(OUT)/final.odb || failed=1; \
+	$(MAKE) reset-xcheck || failed=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(OUT)/final.odb || failed=1; \
+	exit $$failed

@@ -64,3 +64,14 @@ something is beside this file.
      - 41,334 instances with taps
      - 5,848
      - ``cts1.rst``
+   * - ``cts3``
+     - RTL of 62a90a7, flow of db24997
+     - global route (converged)
+     - +0.4 (after the tree, M5 clock estimate)
+     - 0
+     - +3.6 (after repair)
+     - 0
+     - not routed
+     - 37,778 instances without taps
+     - 
+     - ``cts3.rst``

@@ -1,4 +1,4 @@
-include = "signoff/fdm.limits.toml"
+include = ["signoff/fdm.limits.toml", "signoff/fdm.bumps.toml"]
 design = "design.json"
 
 [files]
