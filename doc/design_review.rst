@@ -2,8 +2,9 @@ Design review
 =============
 
 The architecture was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below comes with the case that showed
-it. The design plan carries every fix, and the last column names the test or
+requirements and the plan. A second reading of the plan against the
+requirements, with nothing run, later raised R13 to R15. Each finding below
+comes with the case that showed it. The design plan carries every fix, and the last column names the test or
 run that holds it. Test names are the bench runs (``+test=NAME``) listed in the
 design plan, section "Verification".
 
@@ -122,3 +123,35 @@ design plan, section "Verification".
      - No change. The entry count stays the sizing parameter, and if the count
        is still off the size estimate is corrected rather than padded or cut.
      - first synthesis count and chosen ``DESC_ENTRIES`` (``runs/``)
+   * - R13
+     - x8 256B, lane 1 a word behind lane 0. After a core reset each lane
+       resumes at its own next group boundary, so in one reset phase of four
+       lane 1 starts a flit earlier than lane 0 and every later flit mixes two
+       flits.
+     - high
+     - Already in the design. Each lane counts groups as well as words, the rx
+       side parks every lane at one common target group and resumes them all
+       at the next common target group.
+     - ``reset_core`` (eight resets released at each phase of the lane word
+       count in turn, lane 1 a word behind)
+   * - R14
+     - Lane 1 a word behind lane 0 and the link drops after 101 words on lane 0
+       and 100 on lane 1. With pointers that never clear, no common read
+       address fits both lanes after retraining.
+     - high
+     - Already in the design. The write pointers of all lanes are cleared
+       together once the core side has drained the stream and dropped
+       ``core_run``, and each lane writes again from its new aligned start, so
+       the common read address fits every lane.
+     - ``retrain`` (drops with lane 1 a word behind, level and a word ahead)
+   * - R15
+     - A core reset while an AXI write waits for its acknowledge. Only a rising
+       request starts an access and only a rising acknowledge ends one, so the
+       port hangs until ``axi_rst_n``.
+     - high
+     - Already in the design. The AXI front end sees the core side drop
+       ``core_alive``, withdraws its request and raises it again for the same
+       access once the core side is back. The specification bounds the answer
+       at 20 ``axi_clk`` cycles after ``core_rst_n`` rises.
+     - ``reset_core`` (writes and reads with the reset 1 to 12 ``axi_clk``
+       cycles after the access is presented)

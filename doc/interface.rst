@@ -206,7 +206,8 @@ four.
 - Inactive lanes are ignored whatever they carry. With width ``11`` the port
   stays link-down.
 - When ``phy_link_up`` falls, the words received on every active lane up to then
-  are still delivered as flits. Later words are ignored until the link comes up
+  are still delivered as flits. A word shown in the first cycle in which
+  ``phy_link_up`` is low is not received. Later words are ignored until the link comes up
   again and every active lane shows a new aligned start. A format or width change
   is only possible this way.
 
@@ -390,8 +391,11 @@ Reset of one domain
    ``switch_port_ready`` rises at most 8 cycles after ``core_rst_n`` rises.
    Requests and descriptor handshakes before that are ignored and not counted.
    An AXI access that was pending during the reset is held and performed after
-   the core side is back. If the core side had performed it just before the
-   reset, it is performed once more. A repeated write leaves the same state and
+   the core side is back, and is answered within 20 ``axi_clk`` cycles after
+   ``core_rst_n`` rises. If the core side had performed it just before the
+   reset, it is performed once more, or it is answered within 3 ``axi_clk``
+   cycles after ``core_rst_n`` fell and the reset then clears its effect on
+   ``ROUTE_68B`` and the counters. A repeated write leaves the same state and
    a read has no side effect, so only a repeated counter clear can be seen: it
    also clears the events counted between the end of the reset and the
    repeat.

@@ -382,9 +382,13 @@ the interface specification by an engineer who did not write the RTL. The bench 
    * - ``full``
      - drops when slots or descriptor places run out
    * - ``retrain``
-     - link-down mid-flit, partial flits, format and width change
+     - link-down mid-flit, partial flits, format and width change, link-down
+       with lane 1 a word behind, level with and a word ahead of lane 0
    * - ``reset_core``, ``reset_rx``, ``reset_axi``
-     - each reset alone in mid-traffic, an access in the first cycle after it
+     - each reset alone in mid-traffic, an access in the first cycle after it;
+       core resets released at each phase of the lane word count with lane 1
+       a word behind, and AXI accesses with a core reset 1 to 12 ``axi_clk``
+       cycles after they are presented
    * - ``requests``
      - descriptors exactly once with ready held, toggling and random, bad
        requests, read latency

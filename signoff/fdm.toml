@@ -1,5 +1,8 @@
 include = ["signoff/fdm.limits.toml", "signoff/fdm.bumps.toml"]
 design = "design.json"
+# The flat block of 13 SRAMs and about 40,000 cells takes several times the
+# default tool time-outs.
+patience = 4
 
 [files]
 synth = "build/fdm/synth.v"
