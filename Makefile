@@ -17,7 +17,7 @@ synth_files     = $(RTL) constraints/fdm.sdc
 floorplan_files = flow/floorplan_size.tcl flow/scan_replace.tcl flow/macro_query.tcl flow/macro_place.tcl flow/pdn.tcl
 place_files     = flow/scan_stitch.tcl flow/pin_place.tcl flow/macro_query.tcl flow/supply_connect.tcl
 cts_files       = flow/cts_prepare.tcl flow/cts_finish.tcl constraints/fdm.sdc
-route_files     =
+route_files     = flow/route_layers.tcl
 final_files     = flow/layer_rc.tcl
 
 # A stage runs when the hash of its inputs differs from its stamp. The stamp

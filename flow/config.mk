@@ -64,6 +64,11 @@ export SCAN_CHAINS            = core_clk:13 rx_clk:2 axi_clk:1
 export SCAN_SYNC_FIRST_STAGES = *_sync.stage_1*
 
 export PLACE_DENSITY                 = 0.60
+
+# One free site each side of every cell leaves the router room for pin access
+# on M2, which the first detailed route of the unpadded placement overran.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/supply_connect.tcl
@@ -81,6 +86,14 @@ export FDM_SKEW_BUFFER       = BUFx4_ASAP7_75t_L
 export FDM_SRAM_CLOCK_LEAD   = 70
 export FDM_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export FDM_HOLD_CELLS        = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# The detailed router takes about an hour a pass at this density (run
+# route1), so it stops after its first pass and leaves the violations it
+# finds for sign-off to list.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -75,3 +75,14 @@ something is beside this file.
      - 37,778 instances without taps
      - 
      - ``cts3.rst``
+   * - ``route1``
+     - db24997
+     - detailed route, third pass (stopped)
+     - +5.3 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - 18,253 after the first pass, 3,707 after the second
+     - 45,286 instances with taps
+     - 20,696 (with macros)
+     - ``route1.rst``
