@@ -91,8 +91,8 @@ export FDM_HOLD_CELLS        = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
 # The detailed router takes about an hour a pass at this density (run
-# route1), so it stops after its first pass and leaves the violations it
-# finds for sign-off to list.
+# route1), so it stops after its first two passes and leaves the violations
+# it finds for sign-off to list.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # FINISHING

@@ -44,9 +44,9 @@ Fix for the next run
   longer wires go up. With both changes global routing moved 15% of the M2
   demand to M4 and M5 (M2 demand 155,695 to 133,017) and still had no
   overflow.
-- The detailed router stops after its first pass
-  (``DETAILED_ROUTE_END_ITERATION`` = 1), so that a routed database exists in
-  time for the first whole sign-off run. The violations left are listed by
+- The detailed router stops after its first two passes
+  (``DETAILED_ROUTE_END_ITERATION`` = 1, which counts from 0), so that a
+  routed database exists in time for the first whole sign-off run. The violations left are listed by
   sign-off. This is a step for the first pass only, not the closing setting.
 
 Not checked
