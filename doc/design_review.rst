@@ -107,7 +107,8 @@ design plan, section "Verification".
      - medium
      - Bumps at most 45 um apart per rail, feed points across each pad, wide M8
        and M9 straps.
-     - static IR drop at the first routed database (not run yet)
+     - static IR drop, run ``route2``: 5.84% on VDD and 4.95% on VSS, still
+       open (``signoff/pending``)
    * - R11
      - A pipeline that carries 0.985 beats per cycle still delivers everything
        a PHY offers at 98%, so delivered over offered cannot show one beat per

@@ -354,7 +354,20 @@ of the chip's array with each rail's bumps at most 45 um apart, VDD and VSS
 bumps interleaved, and each bump modelled by feed points across its 16 um pad
 footprint on the M9 straps under it, not by one point. In a chip this 3% is the
 block's share of the IR-drop limit, since the drops of the levels add. The
-static drop is measured at the first routed database.
+first routed database (run ``route2``) read 5.84% on VDD and 4.95% on VSS at
+the lane buffers. The sign-off analysis adds the specification's macro power
+to the macro's own Liberty power, so each lane buffer counts 7.1 mW rather
+than 1.5 mW, and the standard cells beside them read 3.0 to 3.9%. The south
+band of the grid is therefore the next power-grid work.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 62a90a7. The whole sign-off run on the first
+routed database (run ``route2``) failed only on routing, repair margins,
+scan-enable buffering and the IR drop, none of which calls for an RTL change.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, given in its commit message and in ``runs/``.
 
 Verification
 ------------

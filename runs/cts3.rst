@@ -71,6 +71,12 @@ scan inputs behind the free scan enable) and resized two cells for setup.
 The report then read setup WNS +0.4 ps, TNS 0 and hold WNS +3.6 ps, with
 37,778 instances without taps.
 
+The flow's own metrics for the tree step of this run read setup WNS
+-390.7 ps and hold WNS -433.7 ps, the same figures as the ``cts2`` row. With
+``SKIP_CTS_REPAIR_TIMING`` those metrics are taken before the post-tree hook
+balances the branches and repairs timing, so the ``cts2`` row's timing
+figures describe the raw tree, not the repaired one.
+
 Global route
 ------------
 

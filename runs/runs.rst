@@ -86,3 +86,14 @@ something is beside this file.
      - 45,286 instances with taps
      - 20,696 (with macros)
      - ``route1.rst``
+   * - ``route2``
+     - c3a7810
+     - GDS and the whole sign-off run
+     - +8.6 (sign-off, SS, extracted)
+     - 0
+     - -6.3 (sign-off, FF)
+     - 0
+     - 2,482 after two passes (router); 63 deck markers beyond a stock block's
+     - 38,320 cells without taps and fill
+     - 6,062 (cells, sign-off)
+     - ``route2.rst``, ``signoff_route2.rst``

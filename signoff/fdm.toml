@@ -47,6 +47,11 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are word aligned, so AXI address bits 1 and 0 are ignored"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the port answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
 # CROSSINGS FROM RX_CLK TO CORE_CLK
 [[crossing]]
 scheme = "synchroniser"
