@@ -52,6 +52,16 @@ No failing item calls for an RTL change: the failures are in routing, in
 repair margins and buffering, and in the power figures of the analysis.
 Every failing item stands in ``signoff/pending``.
 
+A second whole run on the same database, with the ``[[allow]]`` entry and
+``signoff/pending`` in place, ended:
+
+::
+
+   SIGNOFF OPEN fdm (not signed off): 23 passed; open: routing, ir, drc, lvs,
+   slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its ``record`` check matched ``runs/signoff.csv`` (21 of 21 items).
+
 Not run
 -------
 
