@@ -71,7 +71,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/pin_access.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/supply_connect.tcl
+
+# Repair aims at 80% of each slew limit: the extracted wires of run route2 took
+# the scan_en tree 3% past its limit at 12 clock-gate pins.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -89,11 +94,6 @@ export FDM_HOLD_CELLS        = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-
-# The detailed router takes about an hour a pass at this density (run
-# route1), so it stops after its first two passes and leaves the violations
-# it finds for sign-off to list.
-export DETAILED_ROUTE_END_ITERATION = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] pin_access.tcl]
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the flops. Their clock pins are taken off before the tree is
 # built and hung on the register tree afterwards.

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] pin_access.tcl]
+
 # M2 and M3 carry most of the cells' pin access, so global routing keeps more
 # of them free and sends longer wires up.
 set_global_routing_layer_adjustment M2 0.50
