@@ -15,9 +15,10 @@ ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 # section of flow/config.mk plus the sections that name no stage.
 synth_files     = $(RTL) constraints/fdm.sdc
 floorplan_files = flow/floorplan_size.tcl flow/scan_replace.tcl flow/macro_query.tcl flow/macro_place.tcl flow/pdn.tcl
-place_files     = flow/scan_stitch.tcl flow/pin_place.tcl flow/macro_query.tcl flow/supply_connect.tcl
-cts_files       = flow/cts_prepare.tcl flow/cts_finish.tcl constraints/fdm.sdc
-route_files     = flow/route_layers.tcl
+place_files     = flow/scan_stitch.tcl flow/pin_place.tcl flow/macro_query.tcl flow/pin_access.tcl flow/supply_connect.tcl
+cts_files       = flow/pin_access.tcl flow/cts_prepare.tcl flow/cts_finish.tcl constraints/fdm.sdc
+route_files     = flow/pin_access.tcl flow/route_layers.tcl
+repair_files    = flow/route_repair.tcl flow/pin_access.tcl flow/route_layers.tcl constraints/fdm.sdc
 final_files     = flow/layer_rc.tcl
 
 # A stage runs when the hash of its inputs differs from its stamp. The stamp
@@ -43,7 +44,12 @@ $(eval $(call stage,floorplan,synth,FLOORPLAN,do-floorplan,2_floorplan.odb:floor
 $(eval $(call stage,place,floorplan,PLACEMENT,do-place,3_place.odb:placed.odb 3_place.sdc:placed.sdc))
 $(eval $(call stage,cts,place,CLOCK TREE,do-cts,4_cts.odb:cts.odb 4_cts.sdc:cts.sdc))
 $(eval $(call stage,route,cts,ROUTING,do-route,5_route.odb:routed.odb 5_route.sdc:routed.sdc))
-$(eval $(call stage,final,route,FINISHING,do-finish do-gds,6_final.odb:final.odb 6_final.v:final.v 6_final.gds:final.gds))
+# Hold and setup are repaired once more on the extracted wires, and the
+# changed nets are routed again. It reads the routed database saved by the
+# route stage, so that a rerun starts from the same point.
+$(eval $(call stage,repair,route,ROUTING,run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+  ROUTED_ODB=$(OUT)/routed.odb REPAIRED_ODB=$(RESULTS)/5_route.odb,5_route.odb:repaired.odb))
+$(eval $(call stage,final,repair,FINISHING,do-finish do-gds,6_final.odb:final.odb 6_final.v:final.v 6_final.gds:final.gds))
 
 # CI
 # The check must also be seen to fail on a bad input:
@@ -109,15 +115,32 @@ check-bumps: floorplan
 	fi
 
 # SIGN-OFF
-# Rebuilds every stage to GDS, then runs the sign-off command and the own
-# checks. Every step runs; the target fails if any of them failed.
+# Rebuilds every stage of both revisions to GDS, then runs the sign-off
+# command on each and every own check. Every step runs; the target fails if
+# any of them failed, and the summary lists each step's result.
+SIGNOFF_LOG = $(WORK)/signoff/steps.txt
+
+define signoff_step
+echo "== $(1)"; if $(2); then echo "$(1): passed" >> $(SIGNOFF_LOG); else echo "$(1): FAILED" >> $(SIGNOFF_LOG); failed=1; fi;
+endef
+
 .PHONY: signoff
 signoff: final
-	@failed=0; \
-	signoff run signoff/fdm.toml -j $(NUM_CORES) --out $(WORK)/signoff/fdm || failed=1; \
-	$(MAKE) check-bumps || failed=1; \
-	$(MAKE) check-floorplan || failed=1; \
-	$(MAKE) check-slvt SLVT_ODB=$(OUT)/final.odb || failed=1; \
-	$(MAKE) reset-xcheck || failed=1; \
-	$(MAKE) scan-shift SCAN_ODB=$(OUT)/final.odb || failed=1; \
-	exit $$failed
+	@mkdir -p $(WORK)/signoff && rm -f $(SIGNOFF_LOG); failed=0; \
+	$(call signoff_step,signoff fdm,signoff run signoff/fdm.toml --record -j $(NUM_CORES) --out $(WORK)/signoff/fdm) \
+	$(call signoff_step,check-bumps,$(MAKE) check-bumps) \
+	$(call signoff_step,check-floorplan,$(MAKE) check-floorplan) \
+	$(call signoff_step,check-slvt base,$(MAKE) check-slvt SLVT_ODB=$(OUT)/final.odb) \
+	$(call signoff_step,reset-xcheck,$(MAKE) reset-xcheck) \
+	$(call signoff_step,scan-shift base,$(MAKE) scan-shift SCAN_ODB=$(OUT)/final.odb) \
+	$(call signoff_step,clock-report,$(MAKE) clock-report CLOCK_ODB=$(OUT)/final.odb) \
+	$(call signoff_step,views base,$(MAKE) views REV=base) \
+	$(call signoff_step,eco,$(MAKE) eco) \
+	$(call signoff_step,check-eco,$(MAKE) check-eco) \
+	$(call signoff_step,check-slvt eco,$(MAKE) check-slvt SLVT_ODB=$(WORK)/eco/fdm_eco/final.odb) \
+	$(call signoff_step,scan-shift eco,$(MAKE) scan-shift SCAN_ODB=$(WORK)/eco/fdm_eco/final.odb) \
+	$(call signoff_step,signoff fdm_eco,signoff run signoff/fdm_eco.toml --record -j $(NUM_CORES) --out $(WORK)/signoff/fdm_eco) \
+	$(call signoff_step,views eco,$(MAKE) views REV=eco) \
+	cat $(SIGNOFF_LOG); exit $$failed
+
+include mk/eco.mk mk/views.mk

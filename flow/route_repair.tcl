@@ -1,0 +1,262 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+set route_repair_script [file normalize [info script]]
+
+set routed_odb [expr {[env_var_exists_and_non_empty ROUTED_ODB] ? $::env(ROUTED_ODB) : "$::env(RESULTS_DIR)/5_route.odb"}]
+set repaired_odb [expr {[env_var_exists_and_non_empty REPAIRED_ODB] ? $::env(REPAIRED_ODB) : $routed_odb}]
+set check_mode [expr {[env_var_exists_and_non_empty ROUTE_CHECK_MODE] ? $::env(ROUTE_CHECK_MODE) : ""}]
+set corners {slow typ fast}
+
+# The platform's extraction rules have one corner, so the same parasitics
+# serve all three.
+proc read_parasitics {spef} {
+  foreach corner $::corners {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+proc extract_routed {spef} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_parasitics $spef
+}
+
+proc report_slack {label} {
+  puts [format "Timing %s (ps, core_clk at %.0f ps)" $label [get_property [get_clocks core_clk] period]]
+  puts [format "  %-6s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "  %-6s %10.1f %12.1f %10.1f %12.1f" $corner {*}$figures]
+  }
+}
+
+# Taps, fill and decaps carry no logic and are left out.
+proc counted {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL BLOCK}} { return 0 }
+  return [expr {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+# name: {master x y orientation net...} of every counted cell
+proc placement_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {![counted $inst]} continue
+    set nets [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] ? [continue] : [[$iterm getNet] getName]}
+    }]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] {*}$nets]
+  }
+  return $state
+}
+
+# A swap between threshold flavours of one cell keeps its layout.
+proc flavour_swap {old new} {
+  return [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $old ""] eq [regsub {_ASAP7_75t_(L|R|SL)$} $new ""]}]
+}
+
+# LIBRARIES
+# The typical corner is loaded for its hold report; the SRAM views are
+# typical only and serve every corner.
+define_corners {*}$corners
+set libraries [list $::env(SLOW_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] $::env(FAST_LIB_FILES)]
+foreach corner $corners files $libraries {
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+
+# DATABASE
+log_cmd read_db $routed_odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+define_process_corner -ext_model_index 0 X
+
+# EXTRACTION AND CONSTRAINTS
+# extract_parasitics rewrites the wires it reads, and a database routed or
+# written after it in the same session came out with thousands of shorts and
+# min-area errors. So the parasitics of the routed database come from a check
+# session of its own, which writes the SPEF beside the database (or reuses
+# one newer than it), and this session extracts again only once its database
+# is written.
+#
+# The flow leaves scan_en free, so that repair sees functional and shift
+# paths at once. A check holds it in one sign-off mode, as sign-off does.
+set routed_spef [expr {[env_var_exists_and_non_empty ROUTED_SPEF] ? $::env(ROUTED_SPEF) : "[file rootname $routed_odb].spef"}]
+if {$check_mode ne ""} {
+  set ::env(SIGNOFF_MODE) $check_mode
+  unset -nocomplain ::env(SCAN_ENABLE_FREE)
+  extract_routed $routed_spef
+} else {
+  if {![file exists $routed_spef] || [file mtime $routed_spef] < [file mtime $routed_odb]} {
+    set ::env(ROUTE_CHECK_MODE) $::env(SIGNOFF_MODE)
+    set ::env(ROUTED_SPEF) $routed_spef
+    log_cmd exec {*}$::env(OPENROAD_CMD) -no_splash $route_repair_script >@ stdout 2>@ stderr
+    unset ::env(ROUTE_CHECK_MODE)
+  }
+  read_parasitics $routed_spef
+}
+set ::clock_tree_built 1
+source $::env(FDM_SDC)
+report_slack "as routed, $::env(SIGNOFF_MODE) mode"
+if {$check_mode ne ""} {
+  exit
+}
+
+# REPAIR
+# The margin covers the wires of the new cells, which are routed afresh.
+set hold_margin [expr {[env_var_exists_and_non_empty ROUTE_HOLD_MARGIN] ? $::env(ROUTE_HOLD_MARGIN) : 3}]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(FDM_HOLD_CELLS)]
+set before [placement_state $block]
+log_cmd remove_fillers
+global_route -start_incremental
+# Nets that repair touches get wires estimated from global routes; the rest
+# keep their extracted parasitics.
+est::set_parasitics_src detailed_routing
+
+if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
+  source $::env(ROUTE_EDIT_TCL)
+} else {
+  log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    log_cmd repair_timing -setup -skip_buffering -skip_gate_cloning -verbose
+  }
+}
+
+# LEGALIZATION
+# Only new and resized cells may move. Every other placed cell is locked
+# while the placer runs, a threshold swap too, since it keeps its footprint.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $name
+  } elseif {![flavour_swap [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
+    lappend changed $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+if {[llength $changed]} {
+  log_cmd detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGES
+set after [placement_state $block]
+set units [$block getDbUnitsPerMicron]
+set counts [dict create added 0 resized 0 swapped 0 moved 0]
+set largest 0.0
+set largest_name ""
+set touched [dict create]
+dict for {name now} $after {
+  set nets [lrange $now 4 end]
+  if {![dict exists $before $name]} {
+    dict incr counts added
+    foreach net $nets { dict set touched $net 1 }
+    continue
+  }
+  set was [dict get $before $name]
+  lassign $was master x y orientation
+  lassign $now new_master new_x new_y new_orientation
+  set moved [expr {[list $x $y $orientation] ne [list $new_x $new_y $new_orientation]}]
+  if {$master ne $new_master} {
+    dict incr counts [expr {[flavour_swap $master $new_master] ? "swapped" : "resized"}]
+  }
+  if {$moved} {
+    dict incr counts moved
+    set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $units}]
+    if {$distance > $largest} {
+      set largest $distance
+      set largest_name $name
+    }
+  }
+  if {$moved || ($master ne $new_master && ![flavour_swap $master $new_master])} {
+    foreach net $nets { dict set touched $net 1 }
+  } elseif {[lrange $was 4 end] ne $nets} {
+    foreach net [concat [lrange $was 4 end] $nets] { dict set touched $net 1 }
+  }
+}
+puts [format "Changes: %d cells added, %d resized, %d threshold swaps, %d moved (largest %.2f um %s)" \
+  [dict get $counts added] [dict get $counts resized] [dict get $counts swapped] \
+  [dict get $counts moved] $largest $largest_name]
+
+# ROUTING
+# Wires of every net whose pins changed or moved are taken out, so that the
+# router connects them again from fresh guides.
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "Routing: wires of $rerouted nets taken out, [dict size $touched] nets to route"
+log_cmd global_route -end_incremental
+
+if {[dict size $touched]} {
+  set arguments {}
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set arguments $::env(DETAILED_ROUTE_ARGS)
+  } else {
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    lappend arguments -verbose 1
+  }
+  lappend arguments -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt
+
+  # The router can stop with DRT-1231 on a pin of an untouched net whose old
+  # wire blocks every access point. Such nets lose their wires too, and the
+  # router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "Routing: wire of [$net getName] taken out for $pin (DRT-1231)"
+      }
+    }
+  }
+}
+
+# FINISHING
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+log_cmd write_db $repaired_odb
+if {[env_var_exists_and_non_empty REPAIRED_SDC]} {
+  write_sdc -no_timestamp $::env(REPAIRED_SDC)
+}
+
+extract_routed [file rootname $repaired_odb].spef
+report_slack "after repair, $::env(SIGNOFF_MODE) mode"
