@@ -341,9 +341,8 @@ floorplan script computes it, and the first synthesis result is recorded in
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-M1 and M2 rails, M5 and M6 straps, sparse M7, and wide M8 and M9 straps for the
-supply only. Macro grids join the macros' M4 supply pins to M5. Signals stay on
-M1 to M7.
+M1 and M2 rails, M5 and M6 straps, sparse M7, and M8 and M9 straps for the
+supply only. Signals stay on M1 to M7.
 
 The macros draw 39 mW at the specification's figures (6 mW per bank macro, 3 mW
 for the route table, 1.5 mW per lane buffer). Over a lane buffer that is 6.4
@@ -353,12 +352,38 @@ scales to 3.4% here, over the 3% limit. So the block is fed on M9 at the bumps
 of the chip's array with each rail's bumps at most 45 um apart, VDD and VSS
 bumps interleaved, and each bump modelled by feed points across its 16 um pad
 footprint on the M9 straps under it, not by one point. In a chip this 3% is the
-block's share of the IR-drop limit, since the drops of the levels add. The
-first routed database (run ``route2``) read 5.84% on VDD and 4.95% on VSS at
-the lane buffers. The sign-off analysis adds the specification's macro power
-to the macro's own Liberty power, so each lane buffer counts 7.1 mW rather
-than 1.5 mW, and the standard cells beside them read 3.0 to 3.9%. The south
-band of the grid is therefore the next power-grid work.
+block's share of the IR-drop limit, since the drops of the levels add.
+
+The sign-off analysis adds the limits' macro power to each macro's own
+Liberty power, so a lane buffer counts 7.1 mW there rather than the
+specification's 1.5 mW. A grid that meets 3% as counted meets the
+specification. The first routed database (run ``route2``) read 5.84% on VDD
+at the lane buffers, which drew their current through eighteen M4 bars per
+rail, one or two M5 straps, the core grid's M6 sideways to M7 straps 21.6 um
+apart, and 1.6 um M8 and M9 straps at 21.6 um. The grid is therefore:
+
+- core: M1 and M2 rails; M5 straps (0.12 um) at 10.8 um, half the kit's
+  density, since each brings an M2-to-M5 via stack at every row beside the
+  cells; M6 (0.288 um) at 5.4 um; M7 (0.544 um) at 21.6 um; M8 and M9 at their
+  widest, 2 um, at 10.8 um, VDD and VSS alternating;
+- over each lane buffer: M5 at 1.08 um, M6 at 2.16 um and M7 at 4.32 um, joined
+  to M8;
+- over the bank and route-table SRAMs: M5 at 5.4 um to the core grid's M6.
+
+On the ``route2`` placement this grid read 2.50% on VDD and 2.09% on VSS (run
+``grid1``), against 5.84% and 4.95% for the first grid.
+
+ECO allowances
+~~~~~~~~~~~~~~
+
+The 943 ps revision may add 3% and move 5% of the base's instances, none by
+more than 10 um. Instances are counted as the sign-off command counts them:
+every cell with logic pins, tie cells included, and no taps, fill or decaps,
+which are inserted again around each edit. The base database of run
+``route2`` had 38,333 such cells, so at most 1,149 may be added and 1,916
+moved. ``make check-eco`` takes the count from the base database it is given,
+and the goals in the ECO configuration are set from the base that the ECO
+starts from.
 
 RTL freeze
 ----------
