@@ -97,3 +97,36 @@ something is beside this file.
      - 38,320 cells without taps and fill
      - 6,062 (cells, sign-off)
      - ``route2.rst``, ``signoff_route2.rst``
+   * - ``grid1``
+     - 4dad231 (grids drawn on the ``route2`` database)
+     - IR analysis of nine power grids
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``grid1.rst``
+   * - ``route3``
+     - 3f8698e in development (chains by gate, ordered by x)
+     - global route (incremental run after repair failed, GRT-0116)
+     - not reported
+     - 
+     - 46 hold buffers after the tree
+     - congestion at the north edge after repair
+     - not routed
+     - 
+     - 
+     - ``route3.rst``
+   * - ``route4``
+     - 3f8698e, grid of 4dad231
+     - detailed route, third pass (running)
+     - +9.9 (global route)
+     - 0
+     - +5.1 (global route)
+     - 0
+     - 14,100 after the first pass, 2,102 after the second
+     - 
+     - 
+     - ``route4.rst``

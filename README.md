@@ -18,30 +18,38 @@ between them, lane buffers in the south row, destripe, window and crossbar in
 the band between.
 
 **Status: not signed off.** The design is at full size through routing, GDS
-and the whole sign-off run in both modes (`SIGNOFF FAIL`, run `route2`). The
-failures are listed in `signoff/pending`: unfinished detailed routing (router,
-LVS and DRC markers), a 6.3 ps hold miss at one input, 12 scan-enable pins
-10 ps over their slew limit, and static IR drop. **RTL freeze** is declared at
-the RTL of commit 62a90a7 (unchanged since): the whole sign-off run of
-`route2` called for no RTL change. From here an RTL change needs a reason from
-a report, a review or a failing test, written in its commit message and in
-`runs/`.
+and the whole sign-off run in both modes (run `route2`, flow of c3a7810,
+`SIGNOFF OPEN` with the items of `signoff/pending`). Since then the power grid,
+the scan stitching, the placement of crowded cells, the slew margin and the
+router's end condition have changed (commits 4dad231 and 3f8698e), and a
+post-route repair stage, the ECO rounds, the ECO allowance check, the clock
+report and the hand-off views have been added (6b21946). No database of the
+current flow has yet been routed to the router's end or signed off: run
+`route4` of this flow was in its third detailed-routing pass when this README
+was written. **RTL freeze** is declared at the RTL of commit 62a90a7
+(unchanged since).
 
 ## Targets and results
 
 Routed figures are from the whole sign-off run of `route2` at 980 ps
-(`runs/signoff_route2.rst`, `runs/signoff.csv`).
+(`runs/signoff_route2.rst`, `runs/signoff.csv`), on the flow of c3a7810,
+unless the row names another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | `core_clk` setup at SS, routed and extracted | 980 ps | WNS +8.6 ps, TNS 0 | `route2`, c3a7810 |
+| setup at global route, SS | 980 ps | WNS +9.9 ps | `route4`, 3f8698e |
 | hold at FF and TT | 0 or better | -6.3 ps at FF, -4.4 ps at TT, one input (`phy_lane_start[0]`) | `route2`, c3a7810 |
 | clock-pin slew at TT | at most 60 ps | 59.1 ps | `route2`, c3a7810 |
+| `core_clk` insertion delay and skew (`make clock-report`) | none | 363.7 to 420.8 ps, skew 57.1 ps at SS; 206.1 to 245.3 ps, skew 39.2 ps at FF | `route2` database, 6b21946 script |
 | port-register skew from the mean (SS) | within the limits | 17 ps `core_clk`, 23 ps `rx_clk` | `route2`, c3a7810 |
-| `core_clk` at 943 ps (ECO) | met after ECO | not started | |
-| static IR drop per rail | 3% | 5.84% VDD, 4.95% VSS (lane buffers counted at 7.1 mW each, see below) | `route2`, c3a7810 |
+| `core_clk` at 943 ps (ECO) | met after ECO | not run | |
+| static IR drop per rail | 3% | 5.84% VDD, 4.95% VSS (lane buffers counted at 7.1 mW each) | `route2`, c3a7810 |
+| static IR drop, current grid on the `route2` placement | 3% | 2.50% VDD, 2.09% VSS | `grid1`, 4dad231 |
 | power at TT, workload | none | 120.9 mW (98.5 mW macros) | `route2`, c3a7810 |
-| router, LVS and DRC markers | none | 1,678 router markers, 84 shorts, 63 deck markers | `route2`, c3a7810 |
+| router, LVS and DRC markers | none | 1,678 router markers, 84 shorts, 63 deck markers after two router passes | `route2`, c3a7810 |
+| router markers, current flow | none | 14,100 after the first pass, 2,102 after the second | `route4`, 3f8698e |
+| hold buffers after the clock tree | none | 1,353 (3,600 in `route2`) | `route4`, 3f8698e |
 | line rate (`bench_line_rate_pct`) | at least 99.5 | 100 | `route2` sign-off, c3a7810 |
 | one beat per cycle each way (`bench_beats_per_cycle_pct`) | at least 99.5 | 100 | `route2` sign-off, c3a7810 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `route2` sign-off, c3a7810 |
@@ -50,47 +58,57 @@ Routed figures are from the whole sign-off run of `route2` at 980 ps
 | scan chains shift as stitched | every chain | 16 of 16 on the final database | `scan-shift` on `route2` |
 | placed cells | about 50,000 (ceiling 100,000) | 38,320 without taps and fill (31,270 synthesized); estimate corrected in the design plan | `route2`, c3a7810 |
 | `DESC_ENTRIES` | 48 to 80 | 80 | `place1` count |
-| utilization at the floorplan, aspect | 46%, about 1.6:1 | 46.8%, 1.58 (266.0 x 167.9 um die) | `place2`, 62a90a7 |
+| die area (outline at RTL freeze) | at most 44,700 um2 | 44,672.7 um2 (266.0 x 167.9 um) | `route2`, c3a7810 |
 | SLVT share of cells | at most 32% | 5.8% | `check-slvt` on `route2` |
+
+The IR check counts each macro at its Liberty power plus the limits'
+`power.macro_mw`, so a lane buffer counts 7.1 mW where the specification gives
+1.5 mW; a grid that meets 3% as counted meets the specification.
 
 ## What is closed and what is open
 
 Closed:
 
-- Interface specification, design plan and design review table (`doc/`),
-  with three more review cases (R13 to R15) that the design already handled
-  and that the bench now drives.
+- Interface specification, design plan and design review table (`doc/`), and
+  the integration notes (`doc/integration.rst`).
 - Full-size RTL of every unit, frozen at 62a90a7, with macro wrappers and the
   project's own macro models.
 - Reference model and self-checking bench of 12 runs, passing on the RTL and
   on the synthesized and final netlists; mutants above both bars.
 - Constraints for `func` and `shift`; the flow from synthesis to GDS with the
-  project's floorplan, PDN, pin, scan, clock-tree and routing hooks; a clock
-  tree whose gated branches are balanced against the free registers.
-- The whole sign-off run in both modes at SS, TT and FF, recorded in
-  `runs/signoff.csv`; every failing item in `signoff/pending`.
+  project's floorplan, PDN, pin, scan, clock-tree and routing hooks.
+- The power grid: the lane-buffer grid and the M8 and M9 straps take the drop
+  under 3% on the `route2` placement (`runs/grid1.rst`).
+- The cause of the slow detailed routing of `route2`, traced by place, cell
+  master and grid (`runs/route3.rst`), and the fixes for the hold cells on
+  scan paths (3,600 to 1,353 hold buffers) and the crowded masters.
 - CI: the function sign-off (lock, design, bench, mutants, coverage), the flow
   through placement, the early sign-off on the placed database and the own
   checks: floorplan and scan targets, bump feed points, SLVT share, the scan
-  shift through every chain and the four-state reset simulation, each also
-  run on a bad input that it must reject.
+  shift through every chain, the four-state reset simulation and the ECO
+  allowance check, each also run on a bad input that it must reject.
 
-Open (each with its row in `signoff/pending`):
+Open (each with its row in `signoff/pending` where sign-off judges it):
 
-- Detailed routing stops after two passes (`DETAILED_ROUTE_END_ITERATION` =
-  1) so that a database existed for the first whole run; at about 40 minutes
-  a pass on 14 threads it is not finished, and its markers, the LVS shorts
-  and the DRC markers come from that.
-- Hold: 6.3 ps short at FF on `phy_lane_start[0]` into its first register.
-- Slew: 12 scan-enable pins of descriptor-queue clock gates at 0.3297 ns
-  against 0.32 ns at SS.
-- IR drop: 5.84% on VDD and 4.95% on VSS at the lane buffers. The analysis
-  adds the limits' macro power (1.5 mW per lane buffer) to the kit Liberty's
-  own 5.6 mW, so each lane buffer counts 7.1 mW, while the requirements give
-  1.5 mW. The standard cells beside them read 3.0 to 3.9%, so the south band
-  of the grid needs work as well.
-- The 1.06 GHz timing ECO, the ECO allowance check and the hand-off views
-  (LEF, Liberty, SPEF, SDC).
+- Detailed routing to zero markers, and with it the LVS shorts and deck
+  markers. The first router pass of the current flow still ends with about
+  14,000 markers, mostly M2 end-of-line keep-outs at cell pins, and each pass
+  takes 35 to 55 minutes at eight threads (`runs/route4.rst`).
+- Hold at FF on `phy_lane_start[0]` and the scan-enable slew: the post-route
+  repair stage and the slew margin are in the flow, not yet measured on a
+  routed database.
+- IR drop on a routed database of the current grid.
+- The clock tree's 190 ps delay chain at the `core_clk` root: the tree
+  builder gives the clock gates a branch of their own and delays the ungated
+  registers to match (`runs/route4.rst`); not cut yet.
+- One clean `make signoff` from an empty `build/`: not run. Its time is not
+  known; detailed routing alone took over two hours at eight threads in
+  `route4`.
+- The 1.06 GHz ECO rounds (`make eco`), the ECO sign-off (`signoff/fdm_eco.toml`)
+  and the views of both revisions: the scripts are written and were tried on
+  copies of the `route2` database; no ECO database has been built from a
+  closed base, and the ECO script's incremental detailed route is still being
+  brought up.
 - Three mutants survive and no test can reach them: an x8 compare in the framer
   that is true in every reachable state, the drain wait of the core link
   control, which only covers synchronizer settling that zero-delay simulation
@@ -117,13 +135,28 @@ beside the flow through placement, then `signoff run --early` on the placed
 database and the own checks: `make check-floorplan`, `make check-bumps`, `make
 check-slvt`, `make scan-shift` and `make reset-xcheck`, each once more on a bad
 input from `tests/cases/` or a plusarg, where it must fail with its own
-message. It ends with a line `ci: N passed, M failed` and takes about 35
-minutes on 15 cores. `make signoff` rebuilds every stage to GDS, runs the whole
-sign-off and then every own check, and fails if any of them failed; it is not
-run in CI (about three hours, most of it detailed routing).
+message, and `make check-eco` on the placed database and on a copy with one
+cell moved 11 um. It ends with a line `ci: N passed, M failed`. A dry run on a
+clean clone of 6b21946 took 24 minutes with 14 of 14 passed, beside a detailed
+route at eight threads. Its time is bounded by the flow through placement
+(synthesis and placement, about 20 minutes at eight threads), beside which the
+function sign-off runs (mutants 4 minutes, coverage and bench under 2); the
+early sign-off and the own checks add 4 minutes. Each of these is a check CI
+must keep, so nothing was cut.
+
+`make signoff` rebuilds every stage of both revisions to GDS, runs `signoff
+run --record` on `signoff/fdm.toml` and `signoff/fdm_eco.toml`, and every own
+check: bump array, floorplan, SLVT share of each database, reset simulation,
+scan shift on each final database, clock report, ECO rounds and allowance
+check, and the views of both revisions. Each step runs; the target fails if
+any failed and lists each step's result in `build/signoff/steps.txt`. It is
+not run in CI, and it has not yet been run end to end.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final`, each rerun only when the content of its inputs changes. Results
+`make repair` (hold and setup repaired on the extracted wires of the routed
+database), `make final`, each rerun only when the content of its inputs
+changes. `make eco`, `make views REV=base` or `REV=eco`, `make clock-report`
+and `make check-eco` build and check the ECO revision and the hand-off views. Results
 land in `build/fdm/`. `BUILD=` and `NUM_CORES=` choose the folder and the
 thread count.
 
@@ -135,7 +168,9 @@ thread count.
 | `models/` | simulation models of the three macro kinds and the ICG |
 | `tb/` | reference model and testbench |
 | `constraints/` | the SDC for both modes |
-| `flow/` | ORFS configuration and hook scripts |
+| `flow/` | ORFS configuration, hook scripts, the post-route repair stage and the view scripts |
+| `eco/` | the 943 ps constraints and the ECO round's edit |
+| `mk/` | make targets of the ECO rounds, the allowance check, the clock report and the views |
 | `signoff/` | sign-off configuration, the specification's limits, the generated bump feed points and the pending list |
 | `doc/` | interface specification, design plan, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
