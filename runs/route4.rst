@@ -39,6 +39,9 @@ threads.
    * - after the second pass
      - 2,482 (40 min at 14 threads)
      - 2,102 (53 min at 8 threads)
+   * - after the third pass
+     - not run (two-pass cap)
+     - 1,509 (40 min at 8 threads)
 
 The hold cells are gone from the scan paths, but the first router pass ended
 with as many markers as before, again mostly M2 end-of-line keep-outs at cell
@@ -55,7 +58,10 @@ pins:
    eolKeepOut           0   4200      0    285      0    501      0     57
 
 So the crowding at the south centre and the via stacks were not what set the
-router's first-pass count.
+router's first-pass count. The run was stopped after its third pass, two and
+a quarter hours into detailed routing, with 1,509 markers left, to free the
+machine for the next experiment (``route5.rst``): at about 600 markers a pass
+it would not have reached the router's end within the session.
 
 Clock tree
 ----------

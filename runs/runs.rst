@@ -121,12 +121,23 @@ something is beside this file.
      - ``route3.rst``
    * - ``route4``
      - 3f8698e, grid of 4dad231
-     - detailed route, third pass (running)
+     - detailed route, stopped after the third pass
      - +9.9 (global route)
      - 0
      - +5.1 (global route)
      - 0
-     - 14,100 after the first pass, 2,102 after the second
+     - 14,100, 2,102 and 1,509 after the first three passes
      - 
      - 
      - ``route4.rst``
+   * - ``route5``
+     - 3f8698e with the layer adjustments of ``route5.rst``
+     - detailed route, two passes (experiment)
+     - as ``route4``
+     - 
+     - as ``route4``
+     - 0
+     - 13,040 after the first pass, 1,754 after the second
+     - 
+     - 
+     - ``route5.rst``

@@ -25,8 +25,8 @@ router's end condition have changed (commits 4dad231 and 3f8698e), and a
 post-route repair stage, the ECO rounds, the ECO allowance check, the clock
 report and the hand-off views have been added (6b21946). No database of the
 current flow has yet been routed to the router's end or signed off: run
-`route4` of this flow was in its third detailed-routing pass when this README
-was written. **RTL freeze** is declared at the RTL of commit 62a90a7
+`route4` of this flow was stopped after three detailed-routing passes (14,100,
+2,102 and 1,509 markers, 40 to 53 minutes a pass at eight threads). **RTL freeze** is declared at the RTL of commit 62a90a7
 (unchanged since).
 
 ## Targets and results
@@ -48,7 +48,8 @@ unless the row names another run.
 | static IR drop, current grid on the `route2` placement | 3% | 2.50% VDD, 2.09% VSS | `grid1`, 4dad231 |
 | power at TT, workload | none | 120.9 mW (98.5 mW macros) | `route2`, c3a7810 |
 | router, LVS and DRC markers | none | 1,678 router markers, 84 shorts, 63 deck markers after two router passes | `route2`, c3a7810 |
-| router markers, current flow | none | 14,100 after the first pass, 2,102 after the second | `route4`, 3f8698e |
+| router markers, current flow | none | 14,100 after the first pass, 2,102 after the second, 1,509 after the third (stopped) | `route4`, 3f8698e |
+| router markers, with M2 kept for pin access at global route | none | 13,040 after the first pass, 1,754 after the second (38 min at 14 threads) | `route5`, layer adjustments committed after 3f8698e |
 | hold buffers after the clock tree | none | 1,353 (3,600 in `route2`) | `route4`, 3f8698e |
 | line rate (`bench_line_rate_pct`) | at least 99.5 | 100 | `route2` sign-off, c3a7810 |
 | one beat per cycle each way (`bench_beats_per_cycle_pct`) | at least 99.5 | 100 | `route2` sign-off, c3a7810 |
@@ -92,8 +93,9 @@ Open (each with its row in `signoff/pending` where sign-off judges it):
 
 - Detailed routing to zero markers, and with it the LVS shorts and deck
   markers. The first router pass of the current flow still ends with about
-  14,000 markers, mostly M2 end-of-line keep-outs at cell pins, and each pass
-  takes 35 to 55 minutes at eight threads (`runs/route4.rst`).
+  13,000 markers, mostly M2 end-of-line keep-outs inside the cells' outlines,
+  and each pass takes 30 to 40 minutes at fourteen threads
+  (`runs/route4.rst`, `runs/route5.rst`).
 - Hold at FF on `phy_lane_start[0]` and the scan-enable slew: the post-route
   repair stage and the slew margin are in the flow, not yet measured on a
   routed database.
