@@ -138,9 +138,9 @@ database and the own checks: `make check-floorplan`, `make check-bumps`, `make
 check-slvt`, `make scan-shift` and `make reset-xcheck`, each once more on a bad
 input from `tests/cases/` or a plusarg, where it must fail with its own
 message, and `make check-eco` on the placed database and on a copy with one
-cell moved 11 um. It ends with a line `ci: N passed, M failed`. A dry run on a
-clean clone of 6b21946 took 24 minutes with 14 of 14 passed, beside a detailed
-route at eight threads. Its time is bounded by the flow through placement
+cell moved 11 um. It ends with a line `ci: N passed, M failed`. Dry runs on clean
+clones took 24 minutes (6b21946, beside a detailed route at eight threads) and
+22 minutes (c9236d0, beside a six-thread job), each with 14 of 14 passed. Its time is bounded by the flow through placement
 (synthesis and placement, about 20 minutes at eight threads), beside which the
 function sign-off runs (mutants 4 minutes, coverage and bench under 2); the
 early sign-off and the own checks add 4 minutes. Each of these is a check CI
