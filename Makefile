@@ -143,4 +143,4 @@ signoff: final
 	$(call signoff_step,views eco,$(MAKE) views REV=eco) \
 	cat $(SIGNOFF_LOG); exit $$failed
 
-include mk/eco.mk mk/views.mk
+include mk/eco.mk mk/views.mk mk/pictures.mk

@@ -141,3 +141,14 @@ something is beside this file.
      - 
      - 
      - ``route5.rst``
+   * - ``cts4``
+     - 73f4892, clock-tree stage on copies of the ``route6`` placement
+     - clock tree, three variants (experiment)
+     - +0.2 base, +2.5 with the chain halved (after the tree)
+     - 0
+     - +5.0 at FF
+     - not routed
+     - not routed
+     - 
+     - 
+     - ``cts4.rst``
