@@ -152,3 +152,14 @@ something is beside this file.
      - 
      - 
      - ``cts4.rst``
+   * - ``route6``
+     - 73f4892, one ``make signoff`` from an empty build folder
+     - detailed route, sixth pass (running when recorded)
+     - +9.9 (global route)
+     - 0
+     - +5.1 (global route)
+     - 0
+     - 13,040, 1,754, 1,099, 29 and 8 after the first five passes
+     - 
+     - 
+     - ``route6.rst``

@@ -23,11 +23,13 @@ and the whole sign-off run in both modes (run `route2`, flow of c3a7810,
 the scan stitching, the placement of crowded cells, the slew margin and the
 router's end condition have changed (commits 4dad231 and 3f8698e), and a
 post-route repair stage, the ECO rounds, the ECO allowance check, the clock
-report and the hand-off views have been added (6b21946). No database of the
-current flow has yet been routed to the router's end or signed off: run
-`route4` of this flow was stopped after three detailed-routing passes (14,100,
-2,102 and 1,509 markers, 40 to 53 minutes a pass at eight threads). **RTL freeze** is declared at the RTL of commit 62a90a7
-(unchanged since).
+report and the hand-off views have been added (6b21946). One `make signoff`
+of the current flow from an empty `build/` (run `route6`, 73f4892) routes:
+its router went from 13,040 markers after the first pass to 29 after the
+fourth and 8 after the fifth, but it was still in its sixth pass, four and a
+quarter hours into detailed routing, when this was written. So no database of
+the current flow has been signed off yet (`runs/route6.rst`). **RTL freeze**
+is declared at the RTL of commit 62a90a7 (unchanged since).
 
 ## Targets and results
 
@@ -48,9 +50,9 @@ unless the row names another run.
 | static IR drop, current grid on the `route2` placement | 3% | 2.50% VDD, 2.09% VSS | `grid1`, 4dad231 |
 | power at TT, workload | none | 120.9 mW (98.5 mW macros) | `route2`, c3a7810 |
 | router, LVS and DRC markers | none | 1,678 router markers, 84 shorts, 63 deck markers after two router passes | `route2`, c3a7810 |
-| router markers, current flow | none | 14,100 after the first pass, 2,102 after the second, 1,509 after the third (stopped) | `route4`, 3f8698e |
-| router markers, with M2 kept for pin access at global route | none | 13,040 after the first pass, 1,754 after the second (38 min at 14 threads) | `route5`, layer adjustments committed after 3f8698e |
-| hold buffers after the clock tree | none | 1,353 (3,600 in `route2`) | `route4`, 3f8698e |
+| router markers, current flow | none | 13,040, 1,754, 1,099, 29 and 8 after the first five passes (router still running) | `route6`, 73f4892 |
+| hold buffers after the clock tree | none | 1,353 (3,600 in `route2`) | `route6`, 73f4892 |
+| BUFx12f in the `core_clk` root delay chain | none | 8; 4 with stronger gates and a clustered gate tree (clock-tree stage only) | `cts4`, 73f4892 |
 | line rate (`bench_line_rate_pct`) | at least 99.5 | 100 | `route2` sign-off, c3a7810 |
 | one beat per cycle each way (`bench_beats_per_cycle_pct`) | at least 99.5 | 100 | `route2` sign-off, c3a7810 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `route2` sign-off, c3a7810 |
@@ -92,20 +94,22 @@ Closed:
 Open (each with its row in `signoff/pending` where sign-off judges it):
 
 - Detailed routing to zero markers, and with it the LVS shorts and deck
-  markers. The first router pass of the current flow still ends with about
-  13,000 markers, mostly M2 end-of-line keep-outs inside the cells' outlines,
-  and each pass takes 30 to 40 minutes at fourteen threads
-  (`runs/route4.rst`, `runs/route5.rst`).
+  markers. The current flow converges (29 markers after four passes, 8 after
+  five in `route6`), but its passes take 35 to 66 minutes each at fourteen
+  threads, and from the fifth pass on the router clears the last markers one
+  worker at a time, about half an hour a pass (`runs/route6.rst`).
 - Hold at FF on `phy_lane_start[0]` and the scan-enable slew: the post-route
   repair stage and the slew margin are in the flow, not yet measured on a
   routed database.
 - IR drop on a routed database of the current grid.
-- The clock tree's 190 ps delay chain at the `core_clk` root: the tree
-  builder gives the clock gates a branch of their own and delays the ungated
-  registers to match (`runs/route4.rst`); not cut yet.
-- One clean `make signoff` from an empty `build/`: not run. Its time is not
-  known; detailed routing alone took over two hours at eight threads in
-  `route4`.
+- The clock tree's 190 ps delay chain at the `core_clk` root. The tree
+  builder pads the ungated registers to the slowest gated group, the shared
+  buffer's 256-register gates (`runs/cts4.rst`). Stronger gates and a
+  clustered gate tree halve the chain at the clock-tree stage with equal skew
+  and 271 fewer hold buffers; not in the flow, since it needs a routed run.
+- One clean `make signoff` from an empty `build/`: started (run `route6`)
+  and still in detailed routing after 4 h 50 min, so it does not yet fit the
+  four hours it must, and its sign-off figures are not known.
 - The 1.06 GHz ECO rounds (`make eco`), the ECO sign-off (`signoff/fdm_eco.toml`)
   and the views of both revisions: the scripts are written and were tried on
   copies of the `route2` database; no ECO database has been built from a
@@ -139,8 +143,10 @@ check-slvt`, `make scan-shift` and `make reset-xcheck`, each once more on a bad
 input from `tests/cases/` or a plusarg, where it must fail with its own
 message, and `make check-eco` on the placed database and on a copy with one
 cell moved 11 um. It ends with a line `ci: N passed, M failed`. Dry runs on clean
-clones took 24 minutes (6b21946, beside a detailed route at eight threads) and
-22 minutes (c9236d0, beside a six-thread job), each with 14 of 14 passed. Its time is bounded by the flow through placement
+clones took 24 minutes (6b21946, beside a detailed route at eight threads),
+22 minutes (c9236d0, beside a six-thread job) and 43 minutes (88e5f0d, at the
+lowest priority beside a detailed route at fourteen threads), each with 14 of
+14 passed. Its time is bounded by the flow through placement
 (synthesis and placement, about 20 minutes at eight threads), beside which the
 function sign-off runs (mutants 4 minutes, coverage and bench under 2); the
 early sign-off and the own checks add 4 minutes. Each of these is a check CI
@@ -152,13 +158,16 @@ check: bump array, floorplan, SLVT share of each database, reset simulation,
 scan shift on each final database, clock report, ECO rounds and allowance
 check, and the views of both revisions. Each step runs; the target fails if
 any failed and lists each step's result in `build/signoff/steps.txt`. It is
-not run in CI, and it has not yet been run end to end.
+not run in CI, and it has not yet been run end to end: run `route6` was still
+in detailed routing after 4 h 50 min.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (hold and setup repaired on the extracted wires of the routed
 database), `make final`, each rerun only when the content of its inputs
 changes. `make eco`, `make views REV=base` or `REV=eco`, `make clock-report`
-and `make check-eco` build and check the ECO revision and the hand-off views. Results
+and `make check-eco` build and check the ECO revision and the hand-off views.
+`make pictures PICTURE_NAME=run` draws the layout and the congestion map of a
+database for `runs/`. Results
 land in `build/fdm/`. `BUILD=` and `NUM_CORES=` choose the folder and the
 thread count.
 
