@@ -31,8 +31,8 @@ Stage times
      - 23:00
      - 8 min
    * - detailed route
-     - see below
-     - over four hours
+     - 03:52
+     - 4 h 47 min
 
 Detailed routing
 ----------------
@@ -66,6 +66,14 @@ The router ran to its own end condition, without a pass cap:
      - 8
      - 32 min
      - 33 min
+   * - 5
+     - 8
+     - 14 min
+     - 14 min
+   * - 6
+     - 0
+     - 38 min
+     - 7 h 42 min
 
 ::
 
@@ -83,8 +91,13 @@ The router ran to its own end condition, without a pass cap:
    [INFO DRT-0267] cpu time = 00:32:55, elapsed time = 00:32:20, memory = 24789.85 (MB), peak = 30158.75 (MB)
    [INFO DRT-0195] Start 5th guides tiles iteration.
 
-So the current flow routes: 29 markers after four passes, 8 after five,
-against 1,509 after three in ``route4``. Two things set the time:
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 35:08:12, elapsed time = 04:47:11, memory = 24664.20 (MB), peak = 30158.75 (MB)
+
+So the current flow routes to zero router markers, in seven passes, against
+1,509 markers after three passes in ``route4``. Two things set the time:
 
 - The first three passes took 50 to 66 minutes each, against 33 and 38
   minutes for the same two first passes of ``route5``, whose figures they
@@ -93,23 +106,53 @@ against 1,509 after three in ``route4``. Two things set the time:
   other jobs shared the machine during these passes: the clock-tree
   experiment of ``cts4`` at two threads and a CI dry run at the lowest
   priority, which took the machine past its fifteen cores at times.
-- From pass 4 on, the router works on the last few markers one worker at a
-  time: pass 4 spent 33 minutes of CPU in 32 minutes. A profile of pass 5
+- In passes 4 and 5 the router works on the last few markers one worker at
+  a time: pass 4 spent 33 minutes of CPU in 32 minutes and pass 5 14 in 14,
+  both leaving 8 markers. Pass 6 (the router's "stubborn tiles" pass) ran
+  at fourteen threads again and cleared them in 38 minutes. A profile of pass 5
   (perf, 30 s) shows one thread, 27% of it in the spacing lookup
   ``frLayer::getMinSpacingValue``, the rest in the maze search and cost
-  updates of that worker. Where these last markers lie has not been read
-  yet; the router writes its marker file only at its end.
+  updates of that worker. Where the last 8 markers lay was not read: the
+  router writes its marker file only at its end, and then it was empty.
+
+Repair stage
+------------
+
+The repair stage's own check session extracted the routed database and
+reported, in ``func`` mode:
+
+::
+
+   Timing as routed, func mode (ps, core_clk at 980 ps)
+     corner  setup WNS    setup TNS   hold WNS     hold TNS
+     slow         14.7          0.0       -6.7         -6.7
+     typ         101.7          0.0       -6.4         -7.3
+     fast        148.8          0.0       -7.7        -56.2
+
+Repair then found 187 hold endpoints (3 ps margin), added 185 cells (109 of
+them hold buffers), moved none, and took the wires of 188 nets out for the
+incremental route of 558 nets, whose first pass was running when the work
+landed.
+
+The IR check was run on a copy of the routed database (``signoff run
+--only ir``) and could not count it:
+
+::
+
+   error run: the current of wire8635, load_slew8636, wire8637 and 92 more
+   cannot be counted, since their supply pins are on no supply net
+
+These 95 are the buffers that repair added at global route. Their supply
+pins are joined only by the ``global_connect`` of the repair and final
+stages, so the routed database is not a complete input for IR, and no IR
+figure of the current grid on a routed database exists yet.
 
 Status when the work landed
 ---------------------------
 
-The router was in its pass 5 (the sixth) with 8 markers at 03:15, four and a quarter
-hours into detailed routing. The repair stage, the final stage, the whole
-sign-off run and the own checks of ``make signoff`` had not started, so this
-run gives no routed IR, LVS, DRC, hold or slew figures, and the time of a
-whole ``make signoff`` is still not known. It is at least 4 h 50 min on this
-machine as it ran, beyond the four hours it must fit in.
-
-The IR check was tried on the clock-tree database of this run to get an
-early figure; it needs routed nets and stopped there
-(``extraction found no routed net``), so no IR figure comes from it.
+Detailed routing ended at 03:52 with no router markers, 5 h 25 min after
+the start of ``make signoff``. The repair stage was in its incremental route
+and the final and sign-off stages and the own checks had not run when the
+work landed, so this run gives no sign-off figures, and a whole ``make
+signoff`` takes well over the four hours it must fit in: detailed routing
+alone took 4 h 47 min as run here.

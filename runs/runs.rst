@@ -154,12 +154,12 @@ something is beside this file.
      - ``cts4.rst``
    * - ``route6``
      - 73f4892, one ``make signoff`` from an empty build folder
-     - detailed route, sixth pass (running when recorded)
-     - +9.9 (global route)
+     - detailed route to no markers; repair stage running when recorded
+     - +14.7 (as routed, before repair)
      - 0
-     - +5.1 (global route)
+     - -7.7 (as routed, FF, before repair)
      - 0
-     - 13,040, 1,754, 1,099, 29 and 8 after the first five passes
+     - 13,040 after the first pass, 0 after the seventh (router)
      - 
      - 
      - ``route6.rst``

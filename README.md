@@ -24,11 +24,11 @@ the scan stitching, the placement of crowded cells, the slew margin and the
 router's end condition have changed (commits 4dad231 and 3f8698e), and a
 post-route repair stage, the ECO rounds, the ECO allowance check, the clock
 report and the hand-off views have been added (6b21946). One `make signoff`
-of the current flow from an empty `build/` (run `route6`, 73f4892) routes:
-its router went from 13,040 markers after the first pass to 29 after the
-fourth and 8 after the fifth, but it was still in its sixth pass, four and a
-quarter hours into detailed routing, when this was written. So no database of
-the current flow has been signed off yet (`runs/route6.rst`). **RTL freeze**
+of the current flow from an empty `build/` (run `route6`, 73f4892) routes to
+zero router markers in seven passes, but detailed routing alone took 4 h 47
+min, and the repair stage was still running when this was written. So no
+database of the current flow has been signed off yet (`runs/route6.rst`).
+**RTL freeze**
 is declared at the RTL of commit 62a90a7 (unchanged since).
 
 ## Targets and results
@@ -50,7 +50,8 @@ unless the row names another run.
 | static IR drop, current grid on the `route2` placement | 3% | 2.50% VDD, 2.09% VSS | `grid1`, 4dad231 |
 | power at TT, workload | none | 120.9 mW (98.5 mW macros) | `route2`, c3a7810 |
 | router, LVS and DRC markers | none | 1,678 router markers, 84 shorts, 63 deck markers after two router passes | `route2`, c3a7810 |
-| router markers, current flow | none | 13,040, 1,754, 1,099, 29 and 8 after the first five passes (router still running) | `route6`, 73f4892 |
+| router markers, current flow | none | 13,040 after the first pass, 0 after the seventh (4 h 47 min at 14 threads) | `route6`, 73f4892 |
+| timing as routed, before post-route repair (flow's extraction, `func`) | 980 ps, hold 0 or better | setup +14.7 ps at SS; hold -6.7 ps SS, -6.4 ps TT, -7.7 ps FF | `route6`, 73f4892 |
 | hold buffers after the clock tree | none | 1,353 (3,600 in `route2`) | `route6`, 73f4892 |
 | BUFx12f in the `core_clk` root delay chain | none | 8; 4 with stronger gates and a clustered gate tree (clock-tree stage only) | `cts4`, 73f4892 |
 | line rate (`bench_line_rate_pct`) | at least 99.5 | 100 | `route2` sign-off, c3a7810 |
@@ -93,11 +94,11 @@ Closed:
 
 Open (each with its row in `signoff/pending` where sign-off judges it):
 
-- Detailed routing to zero markers, and with it the LVS shorts and deck
-  markers. The current flow converges (29 markers after four passes, 8 after
-  five in `route6`), but its passes take 35 to 66 minutes each at fourteen
-  threads, and from the fifth pass on the router clears the last markers one
-  worker at a time, about half an hour a pass (`runs/route6.rst`).
+- Routing as sign-off judges it, with the LVS shorts and deck markers. The
+  current flow's router ends with no markers (`route6`), but the sign-off
+  run has not read that database yet, and detailed routing takes 4 h 47 min:
+  passes of 36 to 66 minutes at fourteen threads, and two passes that clear
+  the last 8 markers one worker at a time (`runs/route6.rst`).
 - Hold at FF on `phy_lane_start[0]` and the scan-enable slew: the post-route
   repair stage and the slew margin are in the flow, not yet measured on a
   routed database.
@@ -108,8 +109,8 @@ Open (each with its row in `signoff/pending` where sign-off judges it):
   clustered gate tree halve the chain at the clock-tree stage with equal skew
   and 271 fewer hold buffers; not in the flow, since it needs a routed run.
 - One clean `make signoff` from an empty `build/`: started (run `route6`)
-  and still in detailed routing after 4 h 50 min, so it does not yet fit the
-  four hours it must, and its sign-off figures are not known.
+  and in its repair stage after 5 h 40 min, so it does not fit the four hours
+  it must, and its sign-off figures are not known.
 - The 1.06 GHz ECO rounds (`make eco`), the ECO sign-off (`signoff/fdm_eco.toml`)
   and the views of both revisions: the scripts are written and were tried on
   copies of the `route2` database; no ECO database has been built from a
@@ -158,8 +159,8 @@ check: bump array, floorplan, SLVT share of each database, reset simulation,
 scan shift on each final database, clock report, ECO rounds and allowance
 check, and the views of both revisions. Each step runs; the target fails if
 any failed and lists each step's result in `build/signoff/steps.txt`. It is
-not run in CI, and it has not yet been run end to end: run `route6` was still
-in detailed routing after 4 h 50 min.
+not run in CI, and it has not yet been run end to end: run `route6` was in
+its repair stage after 5 h 40 min.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (hold and setup repaired on the extracted wires of the routed
