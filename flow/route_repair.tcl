@@ -109,6 +109,25 @@ if {$check_mode ne ""} {
   exit
 }
 
+# Puts a delay cell in front of a load pin, at the load's corner; the
+# legalization below places it. insert_buffer is not used here: called before
+# repair_timing, after the fillers are gone, it stopped the tool with a
+# floating-point exception in the placer's site lookup.
+proc add_delay_cell {pin master name} {
+  set block [ord::get_db_block]
+  set load [sta::sta_to_db_pin $pin]
+  set upstream [$load getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $net
+  [$inst findITerm A] connect $upstream
+  [$inst findITerm Y] connect $net
+  set box [[$load getInst] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
 # REPAIR
 # The margin covers the wires of the new cells, which are routed afresh.
 set hold_margin [expr {[env_var_exists_and_non_empty ROUTE_HOLD_MARGIN] ? $::env(ROUTE_HOLD_MARGIN) : 3}]
@@ -124,20 +143,19 @@ est::set_parasitics_src detailed_routing
 if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
   source $::env(ROUTE_EDIT_TCL)
 } else {
-  log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-    log_cmd repair_timing -setup -skip_buffering -skip_gate_cloning -verbose
-  }
-
-  # HOLD LEFTOVERS
-  # repair_timing can leave an endpoint that it reports as its worst although
-  # setup has ample slack (phy_lane_start[7] in run route6: hold -7.7 ps at FF,
-  # setup +441 ps). Each such pin gets a delay cell of its own where setup
-  # allows it. Paths are listed before the first edit, which stales them.
-  set leftover_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+  # INPUT PORT PATHS
+  # A hold miss from an input port can look repaired to repair_timing without a
+  # cell kept on it: in run route6, phy_lane_start[7] read -7.7 ps at FF on the
+  # extracted wires, its port net read 16.5 fF instead of the extracted 6.3 fF
+  # once repair_timing had run, it was no longer reported, and it read -7.7 ps
+  # again after the route. So each such pin gets a delay cell of its own first,
+  # read on the extracted wires, where setup allows it. Paths are listed
+  # before the first edit, which stales them.
+  set leftover_cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
   set leftover_setup [expr {[env_var_exists_and_non_empty ROUTE_LEFTOVER_SETUP] ? $::env(ROUTE_LEFTOVER_SETUP) : 100}]
   set leftover_pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -slack_max $hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
     lappend leftover_pins [list [get_full_name [$path_end pin]] [format %.1f [get_property $path_end slack]]]
   }
   set leftovers 0
@@ -146,15 +164,19 @@ if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
     if {$setup eq "" || $setup < $leftover_setup} {
-      puts "Hold leftover: $name $slack ps, setup slack $setup ps, left as it is"
+      puts "Hold from a port: $name $slack ps, setup slack $setup ps, left to repair_timing"
       continue
     }
     incr leftovers
-    insert_buffer -buffer_cell $leftover_cell -load_pins [list $pin] \
-      -buffer_name hold_leftover_$leftovers -net_name hold_leftover_net_$leftovers
-    puts "Hold leftover: $name $slack ps, setup slack $setup ps, delay cell hold_leftover_$leftovers"
+    add_delay_cell $pin $leftover_cell hold_leftover_$leftovers
+    puts "Hold from a port: $name $slack ps, setup slack $setup ps, delay cell hold_leftover_$leftovers"
   }
-  puts "Hold leftovers: $leftovers delay cells"
+  puts "Hold from ports: $leftovers delay cells"
+
+  log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    log_cmd repair_timing -setup -skip_buffering -skip_gate_cloning -verbose
+  }
 }
 
 # LEGALIZATION
