@@ -112,8 +112,24 @@ So the current flow routes to zero router markers, in seven passes, against
   at fourteen threads again and cleared them in 38 minutes. A profile of pass 5
   (perf, 30 s) shows one thread, 27% of it in the spacing lookup
   ``frLayer::getMinSpacingValue``, the rest in the maze search and cost
-  updates of that worker. Where the last 8 markers lay was not read: the
-  router writes its marker file only at its end, and then it was empty.
+  updates of that worker. The marker file that the router wrote after pass
+  5 (``5_route_drc.rpt-5.rpt``, the flow's report every fifth pass) shows
+  where the last 8 markers lay: all in one spot of 1.5 x 3 um at (133, 48)
+  um in the descriptor queue, each a metal spacing marker on M2, M3 or M4
+  between a signal wire and the root net of a gated entry clock, which
+  carries the tree's double-spacing rule:
+
+  ::
+
+     violation type: Metal Spacing
+       srcs: net:_03785_ net:clknet_0_u_back_end.u_descriptor_queue.gen_entry\[57\].entry_clk
+       bbox = (133.0020, 48.1190) - (133.0200, 48.1470) on Layer M3
+     violation type: Metal Spacing
+       srcs: net:net7160 net:clknet_0_u_back_end.u_descriptor_queue.gen_entry\[36\].entry_clk
+       bbox = (133.2540, 47.9470) - (133.2720, 48.2630) on Layer M3
+
+  So the clock nets' spacing rule cost passes 4 to 6, 85 minutes of the
+  route (``route7`` takes it off at the clock-tree stage).
 
 Repair stage
 ------------
@@ -199,6 +215,52 @@ clean. After repair, the stage's own extraction reads:
      fast        148.8          0.0       -7.7         -7.7
 
 One endpoint still misses at FF by 7.7 ps.
+
+Attempt 4 (025d657, this session, 11 threads) first gives a delay cell to
+each pin that an input port reaches with hold slack under the 3 ps margin
+and at least 100 ps of setup slack, read on the extracted wires, and only
+then runs repair_timing. Attempt 3 had looked for such pins after
+repair_timing and found none: a probe on the routed database showed that
+once repair_timing had run, the port net of ``phy_lane_start[7]`` read 16.5
+fF instead of the extracted 6.3 fF and its path +13.2 ps, with no cell kept
+on it. Put in with ``insert_buffer`` before repair_timing, the first cell
+stopped the tool (SIGFPE in ``dpl::Opendp::pointOffMacro``, called from the
+buffer's legalization), so the stage makes the cell through the database and
+lets its legalization place it. The stage's log:
+
+::
+
+   Hold from a port: u_back_end.u_descriptor_queue.gen_entry[76].descriptor[11]$_DFF_P_/SI 2.0 ps, setup slack 267.268646 ps, delay cell hold_leftover_1
+   Hold from a port: u_phy_input.lane_start[7]$_DFF_P_/D -7.7 ps, setup slack 440.995728 ps, delay cell hold_leftover_2
+   Hold from a port: u_phy_input.lane_start[2]$_DFF_P_/D -7.3 ps, setup slack 437.372253 ps, delay cell hold_leftover_3
+   Hold from a port: gen_lane[2].u_lane_write.data[0]$_DFF_P_/SI -6.7 ps, setup slack 350.489960 ps, delay cell hold_leftover_4
+   Hold from a port: u_phy_input.lane_start[0]$_DFF_P_/D 0.7 ps, setup slack 438.233124 ps, delay cell hold_leftover_5
+   Hold from a port: u_phy_input.lane_valid[0]$_DFF_P_/SI 1.3 ps, setup slack 338.049255 ps, delay cell hold_leftover_6
+   Hold from ports: 6 delay cells
+   [INFO RSZ-0046] Found 182 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 182 hold buffers.
+   Routing: wires of 208 nets taken out, 584 nets to route
+
+repair_timing then added 182 hold buffers, not 109 as before, for reasons
+not read. The incremental route stopped once on the same DRT-1231 pin as
+attempt 3 and routed again; its passes left 382, 99, 88 and then 84
+markers, and it gave up on those 84 after the fourth pass (28 minutes for
+the route, 4 h 4 min of CPU): 31 shorts, 42 end-of-line keep-outs, 3
+end-of-line spacing, 5 metal spacing, 2 cut spacing and 1 cut short, on M2
+to M5, most on the write-data nets of ``u_bank_b_odd`` and
+``u_bank_a_even`` and on descriptor-queue nets. After repair, the stage's
+own extraction reads:
+
+::
+
+   Timing after repair, func mode (ps, core_clk at 980 ps)
+     corner  setup WNS    setup TNS   hold WNS     hold TNS
+     slow         14.7          0.0        9.0          0.0
+     typ         101.8          0.0        8.3          0.0
+     fast        148.8          0.0        3.0          0.0
+
+Sign-off's routing, LVS and deck checks pass on this database
+(``signoff_route6.rst``), so the 84 markers are again the router's own.
 
 Status
 ------

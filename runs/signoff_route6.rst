@@ -1,16 +1,20 @@
 Sign-off runs on route6
 =======================
 
-Two databases of run ``route6`` (RTL of 62a90a7) went through the whole
-``signoff run signoff/fdm.toml``, both modes at SS, TT and FF, with the
-``signoff/pending`` rows of 8412f7b:
+Three databases of run ``route6`` (RTL of 62a90a7) went through the whole
+``signoff run signoff/fdm.toml``, both modes at SS, TT and FF. The first two
+ran with the ``signoff/pending`` rows of 8412f7b, the third with an empty
+pending list:
 
 - ``route6 routed``: the routed database of the route stage (flow of
   73f4892), taken through the final stage without the repair stage, in a
   build folder of its own. Three jobs, 75 minutes, not recorded.
 - ``route6 repaired``: the flow's own result, after the repair stage of
   e318970, from ``make signoff`` (14 jobs, ``--record``, so its figures are
-  in ``runs/signoff.csv``).
+  in ``runs/signoff.csv`` until the third run replaced them).
+- ``route6 repaired 4``: the flow's result after the fourth attempt of the
+  repair stage (025d657), from ``make signoff`` at 11 threads
+  (``--record``, the figures now in ``runs/signoff.csv``).
 
 ``route6 routed``
 -----------------
@@ -110,3 +114,51 @@ The own checks of ``make signoff`` that ran after it passed on the same
 database: bump array, floorplan (every target), SLVT share 6.2% (2,206 of
 35,835 cells), the four-state reset simulation, and the scan shift through
 all 16 chains (8,295 flops).
+
+``route6 repaired 4``
+---------------------
+
+::
+
+   SIGNOFF PASS fdm: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+Every check passes in both modes at SS, TT and FF, with nothing on the
+pending list. From the run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS / TT / FF (``func``)
+     - +13.8 / +101.2 / +148.4 ps
+   * - hold slack, SS / TT / FF (both modes)
+     - +9.0 / +8.3 / +3.0 ps
+   * - ``shift`` setup slack at SS
+     - +562.4 ps
+   * - IR drop, VDD / VSS
+     - 1.78% / 2.14%
+   * - deck
+     - no marker beyond the 16 rules that stock blocks break (32,487 markers
+       in those, not judged), on 92 of the die's 459 windows
+   * - routing and LVS
+     - pass; sign-off's own router check counts 0 markers
+   * - power at TT, workload
+     - 120.27 mW, 98.59 mW of it in macros
+   * - cell area, wire length, vias
+     - 5,812.6 um2, 456,730 um, 416,116
+   * - placed cells
+     - 35,838
+   * - ``core_clk`` latency and skew at SS (sign-off's figures)
+     - 374.1 ps mean, skew 41.5 ps; clock slew 40.3 ps
+   * - mutants, all modules / control
+     - 96.7% / 90.0% (the same three survivors)
+   * - coverage, lines / branches
+     - 99.5% / 99.5%
+
+The 84 markers that the repair stage's incremental route left
+(``route6.rst``) show up in none of sign-off's checks: no short or open in
+LVS, no deck marker beyond the stock rules. The deck reads 92 of the 459
+windows, so the other windows, where some of those markers may lie, were
+not read by this run.
