@@ -39,6 +39,13 @@ max = 1149
 figure = "cells_moved"
 max = 1916
 
+# POWER
+# The workload runs core_clk at the revision's 943 ps, and so axi_clk at
+# 1,886 ps. The bench takes the first +period_ns it is given, and sign-off
+# adds the design's 980 ps after this one.
+[power]
+workload = "test=workload +period_ns=0.943"
+
 # FROZEN
 # V7 and V8 join M7 to M8 and M8 to M9, which carry only the supply.
 [frozen]
