@@ -3,10 +3,12 @@ ECO rounds to 943 ps
 
 Each round runs the repair stage with ``eco/eco_round.tcl`` as its edit on
 the database of the round before, under ``eco/fdm_eco.sdc`` (``core_clk`` at
-943 ps). The base is the repaired database of run ``route6`` (e318970),
-which still misses hold at one endpoint (``signoff_route6.rst``), so these
-rounds run on the best routed database, not on a closed base. Timing is the
-round's own, in ``func`` mode; setup at SS, hold at FF and TT.
+943 ps). The base is the repaired database of
+run ``route6`` after the fourth attempt of its repair stage (025d657), which
+``signoff run signoff/fdm.toml`` signs off at 980 ps (``signoff_route6.rst``).
+Timing is the round's own, in ``func`` mode; setup at SS, hold at FF and TT.
+An earlier round 1 ran on the third attempt's database (e318970), which
+still missed hold at one endpoint; its route was stopped unfinished.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,7 @@ round's own, in ``func`` mode; setup at SS, hold at FF and TT.
      - hold FF / TT after (ps, estimated)
      - SLVT share
      - router markers
-   * - 1
+   * - 1 on e318970's base (stopped)
      - 3
      - 14
      - 0
@@ -31,12 +33,101 @@ round's own, in ``func`` mode; setup at SS, hold at FF and TT.
      - +3.0 / +8.3
      - 6.2%
      - 318 after the first pass; route not finished
+   * - 1 on 025d657's base
+     - 3
+     - 14
+     - 0
+     - 1 (0.11 um)
+     - -20.7 / -65.6
+     - +3.7 (extracted after its route)
+     - +3.0 / +8.3 (extracted)
+     - 6.2%
+     - 317, 13, 0 after passes 0 to 2
 
 Round 1 found 8 setup endpoints at 943 ps and mended them by threshold and
 size alone (``RSZ-0051``: 19 instances, 3 up-sized, 16 threshold swaps, of
-which 14 remain in the database), without a buffer. Its hold step found 2
-endpoints. The figures after the round are the repair engine's, with
-global-route estimates on the 11 changed nets; the extracted and
-sign-off figures need the round's route, which was in its second pass when
-this was written, and then ``make eco-check`` and ``signoff run
-signoff/fdm_eco.toml``. Neither has run.
+which 14 remain in the database), without a buffer; its hold step found no
+endpoint under its margin. The round's log on the signed-off base:
+
+::
+
+   Timing as routed, func mode (ps, core_clk at 943 ps)
+     corner  setup WNS    setup TNS   hold WNS     hold TNS
+     slow        -20.7        -65.6        9.0          0.0
+     typ          88.8          0.0        8.3          0.0
+     fast        135.9          0.0        3.0          0.0
+   ECO: 0 cells added (round limit 1075), SLVT 6.2% of 35838 cells (limit 32%)
+   Changes: 0 cells added, 3 resized, 14 threshold swaps, 1 moved (largest 0.11 um _28603_)
+   Routing: wires of 0 nets taken out, 11 nets to route
+
+Its incremental route (11 threads) took 29 minutes and 4 h 43 min of CPU and
+ended with no router markers after three passes (317, 13, 0), so it also
+cleared the 84 markers that the base's repair route had left. ``make
+eco-check`` then extracted the ECO database in each mode:
+
+::
+
+   == eco_check_func
+   Timing as routed, func mode (ps, core_clk at 943 ps)
+     corner  setup WNS    setup TNS   hold WNS     hold TNS
+     slow          3.7          0.0        9.2          0.0
+     typ          94.1          0.0        8.3          0.0
+     fast        138.9          0.0        3.0          0.0
+   == eco_check_shift
+   Timing as routed, shift mode (ps, core_clk at 10000 ps)
+     corner  setup WNS    setup TNS   hold WNS     hold TNS
+     slow        562.4          0.0       10.2          0.0
+     typ         673.6          0.0        9.5          0.0
+     fast        730.7          0.0        4.6          0.0
+
+``make check-eco`` (moves, added and moved counts, registers, supply shapes
+and clock cells against the base), ``make check-slvt`` (6.2%) and ``make
+scan-shift`` passed on the ECO database. Sign-off of the ECO revision is
+below.
+
+Sign-off of the ECO revision
+----------------------------
+
+``make signoff`` ran ``signoff run signoff/fdm_eco.toml --record`` on the
+ECO database. It passed 27 checks and failed power and IR drop: the power
+workload ran ``core_clk`` at the design's 980 ps, where the revision signs
+off at 943 ps, and IR is judged at that power:
+
+::
+
+   fail period/core_clk: the workload test=workload runs core_clk at 0.98 ns, and the mode func signs it off at 0.943 ns; pass the bench that period in power.workload
+
+``signoff/fdm_eco.toml`` now gives the workload ``+period_ns=0.943`` (aeb78c2),
+and the whole run was repeated (three jobs, ``--record``, beside run
+``route7``):
+
+::
+
+   SIGNOFF PASS fdm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - period
+     - 0.943 ns
+   * - setup slack, SS / TT (``func``)
+     - +3.7 / +93.2 ps
+   * - hold slack, SS / TT / FF (both modes)
+     - +9.2 / +8.3 / +3.0 ps
+   * - IR drop, VDD / VSS
+     - 1.80% / 2.18%
+   * - power at TT, workload at 943 ps
+     - 122.0 mW, 100.0 mW of it in macros
+   * - cells added / moved (goals 1,149 / 1,916)
+     - 0 / 1
+   * - frozen against the base (logic, pins, pin order, outline, clock tree,
+       M8, M9, V7, V8)
+     - pass
+   * - deck
+     - no marker beyond the stock rules (32,486 in those), 92 of 459 windows
+
+The ECO revision's layout differs from the base's by 17 cells, so the
+base's picture (``route6_layout.png``) stands for it; no picture of its own
+was drawn.

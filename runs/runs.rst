@@ -167,6 +167,33 @@ something is beside this file.
      - 
      - 5,793.6 (cells, sign-off)
      - ``route6.rst``, ``signoff_route6.rst``
+   * - ``route6 repaired 4``
+     - route stage of ``route6``; repair stage of 025d657, from ``make
+       signoff``
+     - GDS, the whole sign-off run (SIGNOFF PASS) and ECO round 1 to 943 ps
+     - +13.8 (sign-off, SS); +3.7 at 943 ps after the ECO round
+     - 0
+     - +3.0 (sign-off, FF); +3.0 after the ECO round
+     - 0
+     - 84 left by the repair stage's incremental route, 0 after the ECO
+       round's route; sign-off's routing, LVS and deck checks pass
+     - 35,838
+     - 5,812.6 (cells, sign-off)
+     - ``route6.rst``, ``signoff_route6.rst``, ``eco.rst``
+   * - ``route7``
+     - 6ff4d5f (clock nets' spacing rule off at the clock tree), from the
+       placement of ``route6``
+     - GDS and the whole sign-off run: SIGNOFF FAIL on slew alone (8 pins
+       at FF, up to 1.2% over)
+     - +17.5 (sign-off, SS)
+     - 0
+     - +2.9 (sign-off, FF)
+     - 0
+     - 0 router markers after six passes in 51 min, and 0 after the repair
+       stage's route; sign-off's routing, LVS and deck checks pass
+     - 35,667
+     - 5,794.4 (cells, sign-off)
+     - ``route7.rst``
    * - ``drt1``
      - global-route database of ``route6`` (73f4892)
      - first 30% of the first router pass on copies with parts of the grid

@@ -12,77 +12,114 @@ flit back 1,024 bits at a time. Control is AXI4-Lite. It is one flat block with
 
 ![Routed design, run route6](runs/route6_layout.png)
 
-Routed layout of run `route6` after the repair stage (flow of e318970, RTL of
-62a90a7, supply nets hidden): shared-buffer bank pairs on the north row with
-the route table between them, lane buffers in the south row, destripe,
+Routed layout of run `route6` after its repair stage (flow of 025d657, RTL
+of 62a90a7, supply nets hidden): shared-buffer bank pairs on the north row
+with the route table between them, lane buffers in the south row, destripe,
 window and crossbar in the band between. The congestion map of its global
 route is `runs/route6_congestion.png`.
 
-**Status: not signed off.** One `make signoff` of the current flow from an
-empty `build/` (run `route6`) has been taken through detailed routing (no
-router markers after seven passes), the post-route repair stage, GDS and the
-whole sign-off run. Two databases of it went through `signoff run`:
+**Status: both revisions signed off on run `route6`; no release yet.**
+`signoff run signoff/fdm.toml` gives **SIGNOFF PASS** for `fdm` at 980 ps in
+both modes at SS, TT and FF, with nothing on the pending list, on the
+database of run `route6` after the fourth attempt of its repair stage
+(`route6 repaired 4`, flow of 025d657, `runs/signoff_route6.rst`), and every
+own check of `make signoff` passed on it. That `make signoff` ran from the
+route stage's saved database: every stage up to detailed routing was found
+up to date (same input hashes as at commit 025d657), and those stages had
+run one session earlier. So the pass is not yet from one clean `make
+signoff` from an empty `build/`, which closure still needs.
 
-- the routed database finished without the repair stage (flow of 73f4892):
-  routing, LVS, the deck, slew and IR drop all pass, and the only failing
-  item is hold, by up to 6.6 ps at FF on 54 endpoints;
-- the flow's own result, after the repair stage (flow of e318970): every
-  check passes except hold, which misses at one endpoint
-  (`phy_lane_start[7]`, 6.6 ps at FF). The run read SIGNOFF FAIL only
-  because pending rows of the earlier commit covered nothing any more;
-  `signoff/pending` now keeps the hold row alone (the run was not repeated
-  with it). The own checks of `make signoff` that
-  ran on it (bumps, floorplan, SLVT share, reset simulation, scan shift,
-  clock report) passed.
+**The current flow is not the one that built the signed-off database.**
+Commit 6ff4d5f takes the clock tree's double-spacing rule off at the
+clock-tree stage, which cuts detailed routing from 4 h 47 min to 51 min, so
+that one `make signoff` should take about four hours (summed from
+`route7`'s stages; not yet run end to end). `make` from this commit
+builds the database of run `route7`, whose sign-off passes every check but
+slew at eight pins (up to 1.2% over at FF, `runs/route7.rst`). The
+signed-off `route6` database is what the flow of abb2d22 (before 6ff4d5f)
+builds, in about 8 h 10 min.
 
-The run took far longer than the four hours that `make signoff` must fit:
-4 h 47 min of detailed routing, and a repair stage whose incremental route
-first stalled on the clock nets' spacing rule (`runs/route6.rst`, where the
-router's time goes is in `runs/drt1.rst`). **RTL freeze** is declared at the
-RTL of commit 62a90a7 (unchanged since).
+The same `make signoff` went on to the 943 ps revision: one ECO round of 14
+threshold swaps and 3 resizes, no cell added, one cell moved 0.11 um,
+routed to zero router markers, reads setup +3.7 ps at SS and hold +3.0 ps at
+FF on its extracted wires. Its sign-off first failed power and IR drop,
+because the power workload ran `core_clk` at 980 ps instead of the
+revision's 943 ps (a fault of `signoff/fdm_eco.toml`, fixed in aeb78c2);
+repeated with the fix, `signoff run signoff/fdm_eco.toml --record` gives
+**SIGNOFF PASS** for `fdm_eco` at 943 ps (`runs/eco.rst`). Both revisions
+are therefore signed off on the `route6` databases, and `make check-eco`
+passes. Release 1.0 is not declared: it needs one clean `make signoff` of
+the current flow with both revisions passing, and `signoff run --release`
+was not run.
+
+**RTL freeze** is declared at the RTL of commit 62a90a7 (unchanged since).
 
 ## Targets and results
 
-Routed figures are from the whole sign-off runs on run `route6`
-(`runs/signoff_route6.rst`): `route6 routed` is the routed database of the
-route stage (flow of 73f4892) finished without the repair stage, `route6
-repaired` the flow's own result after the repair stage (flow of e318970,
-figures in `runs/signoff.csv`). Rows that name `route2` are from the whole
-sign-off run of that run (`runs/signoff_route2.rst`, flow of c3a7810).
+Base figures are from the whole sign-off run `route6 repaired 4`
+(`runs/signoff_route6.rst`, flow of 025d657, recorded in
+`runs/signoff.csv`); ECO figures from the repeated, recorded sign-off run
+of `fdm_eco` (`runs/eco.rst`) on the ECO round of that base. Rows
+that name `route2` are from the whole sign-off run of that run
+(`runs/signoff_route2.rst`, flow of c3a7810).
 
-| target | specification | measured | run, commit |
+| target | specification | 980 ps base | 943 ps ECO revision |
 |---|---|---|---|
-| `core_clk` setup at SS, routed and extracted | 980 ps | WNS +13.9 ps, TNS 0 | `route6 routed`, 73f4892 |
-| hold at SS, TT and FF | 0 or better | -6.4 ps SS, -5.9 ps TT, -6.6 ps FF (54 endpoints at FF) | `route6 routed`, 73f4892 |
-| hold after the repair stage | 0 or better | met at SS and TT; -6.6 ps at FF on one endpoint (`phy_lane_start[7]`) | `route6 repaired`, e318970 |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | met (the 12 scan-enable pins of `route2` now pass) | `route6 routed` and `route6 repaired` |
-| setup and hold after the repair stage, SS | 980 ps | setup +13.8 ps; hold met at SS and TT | `route6 repaired`, e318970 |
-| clock-pin slew at TT | at most 60 ps | 59.1 ps | `route2`, c3a7810 |
-| `core_clk` insertion delay and skew (`make clock-report`) | none | 356.0 to 397.6 ps, skew 41.5 ps at SS; 202.7 to 238.8 ps, skew 36.1 ps at FF (`rx_clk` 29.5 and 24.9 ps) | `route6 repaired`, e318970 |
-| port-register skew from the mean (SS) | within the limits | 17 ps `core_clk`, 23 ps `rx_clk` | `route2`, c3a7810 |
-| `core_clk` at 943 ps (ECO) | met after ECO | round 1: -20.7 ps before, +3.6 ps after by 14 threshold swaps and 3 resizes (repair engine's estimate; route and sign-off not finished, `runs/eco.rst`) | `route6 repaired` base, e318970 |
-| static IR drop per rail | 3% | 1.78% VDD, 2.14% VSS (lane buffers counted at 7.1 mW each) | `route6 routed`, 73f4892 |
-| power at TT, workload | none | 120.3 mW | `route6 routed`, 73f4892 |
-| router markers | none | 13,040 after the first pass, 0 after the seventh (4 h 47 min at 14 threads); 46 left by the repair stage's incremental route | `route6`, 73f4892 and e318970 |
-| routing, LVS and deck as sign-off judges them | none beyond a stock block's | pass: no short or open, no deck marker beyond the 16 rules stock blocks break (92 of 459 windows) | `route6 routed`, 73f4892 |
-| routing, LVS, deck and IR drop after the repair stage | as above | pass; IR 1.78% VDD, 2.14% VSS | `route6 repaired`, e318970 |
-| timing as routed, before post-route repair (flow's extraction, `func`) | 980 ps, hold 0 or better | setup +14.7 ps at SS; hold -6.7 ps SS, -6.4 ps TT, -7.7 ps FF | `route6`, 73f4892 |
-| hold buffers after the clock tree | none | 1,353 (3,600 in `route2`) | `route6`, 73f4892 |
-| BUFx12f in the `core_clk` root delay chain | none | 8; 4 with stronger gates and a clustered gate tree (clock-tree stage only) | `cts4`, 73f4892 |
-| line rate (`bench_line_rate_pct`) | at least 99.5 | 100 | `route6 routed` sign-off |
-| one beat per cycle each way (`bench_beats_per_cycle_pct`) | at least 99.5 | 100 | `route6 routed` sign-off |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `route2` sign-off, c3a7810 |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 99.5% | `route2` sign-off, c3a7810 |
-| gate simulation, synthesized and final netlists | every run | 24 of 24 | `route6 routed` sign-off |
-| scan chains shift as stitched | every chain | 16 of 16 (8,295 flops) on the final database | `scan-shift` on `route6 repaired` |
-| placed cells | about 50,000 (ceiling 100,000) | 38,320 without taps and fill (31,270 synthesized); estimate corrected in the design plan | `route2`, c3a7810 |
-| `DESC_ENTRIES` | 48 to 80 | 80 | `place1` count |
-| die area (outline at RTL freeze) | at most 44,700 um2 | 44,673 um2 (266.0 x 167.9 um) | `route6 routed`, 73f4892 |
-| SLVT share of cells | at most 32% | 6.2% (2,206 of 35,835) | `check-slvt` on `route6 repaired` |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (`route6 repaired 4`, 025d657) | **SIGNOFF PASS** (`route6` ECO round 1, 025d657 with the ECO sign-off of aeb78c2) |
+| `core_clk` setup at SS, routed and extracted | 980 / 943 ps | WNS +13.8 ps, TNS 0 | WNS +3.7 ps, TNS 0 |
+| hold at SS / TT / FF, both modes | 0 or better | +9.0 / +8.3 / +3.0 ps | +9.2 / +8.3 / +3.0 ps |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | met | met |
+| static IR drop per rail | 3% | 1.78% VDD, 2.14% VSS (lane buffers counted at 7.1 mW each) | 1.80% VDD, 2.18% VSS |
+| power at TT, workload | none | 120.3 mW, 98.6 mW in macros | 122.0 mW, 100.0 mW in macros (workload at 943 ps) |
+| routing, LVS and deck as sign-off judges them | none beyond a stock block's | pass: no short or open, no deck marker beyond the 16 rules stock blocks break (92 of 459 windows) | pass, as for the base |
+| router markers | none | 0 after the main route's seventh pass; 84 left by the repair stage's incremental route (`runs/route6.rst`) | 0 after the ECO route's third pass |
+| SLVT share of cells (`make check-slvt`) | at most 32% | 6.2% (2,206 of 35,838) | 6.2% |
+| ECO cells added / moved, largest move (`make check-eco`) | at most 3% / 5% of the base, 10 um | | 0 / 1 of 35,851, 0.11 um |
+| `core_clk` insertion delay and skew (`make clock-report`) | none | 356.0 to 397.6 ps, skew 41.5 ps at SS; 202.7 to 238.8 ps, skew 36.1 ps at FF (`rx_clk` 29.5 and 24.9 ps) | tree frozen; skew 42.0 ps at SS by sign-off |
+| clock-pin slew at TT | at most 60 ps | 59.1 ps (`route2`, c3a7810) | |
+| port-register skew from the mean (SS) | within the limits | 17.7 ps | |
+| cell area, wire length | none | 5,812.6 um2, 456,730 um | 5,812.6 um2, 456,721 um |
+| line rate (`bench_line_rate_pct`) | at least 99.5 | 100 | 100 |
+| one beat per cycle each way (`bench_beats_per_cycle_pct`) | at least 99.5 | 100 | 100 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | same RTL |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 99.5% | same RTL |
+| gate simulation, synthesized and final netlists | every run | 24 of 24 | 24 of 24 |
+| scan chains shift as stitched (`make scan-shift`) | every chain | 16 of 16 (8,295 flops) | 16 of 16 |
+| placed cells | about 50,000 (ceiling 100,000) | 35,838 without taps and fill (31,270 synthesized); estimate corrected in the design plan | 35,838 |
+| `DESC_ENTRIES` | 48 to 80 | 80 (`place1` count) | |
+| die area (outline at RTL freeze) | at most 44,700 um2 | 44,673 um2 (266.0 x 167.9 um) | frozen |
+| BUFx12f in the `core_clk` root delay chain | none | 8 (`route6`); 4 with stronger gates and a clustered gate tree (`cts4`, clock-tree stage only) | frozen |
 
 The IR check counts each macro at its Liberty power plus the limits'
 `power.macro_mw`, so a lane buffer counts 7.1 mW where the specification gives
 1.5 mW; a grid that meets 3% as counted meets the specification.
+
+### Run time of `make signoff`
+
+One `make signoff` must fit about four hours. Measured on run `route6`
+(flow of 025d657 from the route stage on, 11 threads; the main route at 14):
+
+| stage | time |
+|---|---|
+| synthesis to global route | 33 min |
+| detailed route (seven passes) | 4 h 47 min |
+| repair stage (incremental route 28 min, one restart) | 40 min |
+| final stage and GDS | 6 min |
+| sign-off run of the base | 21 min |
+| own checks and views of the base | 12 min |
+| ECO round (its route 29 min), final stage, ECO check | 53 min |
+| sign-off run of the ECO revision (beside another route) | 31 min |
+| views of the ECO revision | about 6 min |
+| total | about 8 h 10 min |
+
+Run `route7` takes the clock tree's double-spacing rule off at the
+clock-tree stage (`runs/route7.rst`, commit 6ff4d5f). Its detailed route
+reached zero router markers in 51 minutes (six passes, 7 h 14 min of CPU
+against 35 h 8 min), and its repair stage's route converged to zero markers
+in 25 minutes. With those times one `make signoff` comes to about 4 h
+(33 min to global route, 51 min routing, 33 min repair, 6 min final, 21 min
+sign-off, 12 min own checks and views, about 1 h 30 min for the ECO round
+and its sign-off), but no run has yet done it end to end.
 
 ## What is closed and what is open
 
@@ -96,58 +133,56 @@ Closed:
   on the synthesized and final netlists; mutants above both bars.
 - Constraints for `func` and `shift`; the flow from synthesis to GDS with the
   project's floorplan, PDN, pin, scan, clock-tree and routing hooks.
+- Sign-off of the 980 ps base: SIGNOFF PASS on `route6 repaired 4`, with
+  every own check of `make signoff` passing on it.
 - The power grid: the lane-buffer grid and the M8 and M9 straps hold the
-  static drop to 1.78% on VDD and 2.14% on VSS on a routed database
-  (`route6 routed`), which closes review finding R10.
-- Routing, LVS, the deck, IR drop and every electrical limit on the current
-  flow's route, before and after the repair stage (`route6`).
+  static drop to 1.78% on VDD and 2.14% on VSS (`route6`), which closes
+  review finding R10.
+- Hold: the repair stage gives each hold miss from an input port a delay
+  cell of its own before repair_timing, which had taken `phy_lane_start[7]`
+  for repaired on an estimated port net (`runs/route6.rst`); hold is met at
+  every corner in both revisions.
 - The cause of the slow detailed routing of `route2`, traced by place, cell
   master and grid (`runs/route3.rst`), and the fixes for the hold cells on
   scan paths (3,600 to 1,353 hold buffers) and the crowded masters.
 - The repair stage's incremental route: it stalled on the clock nets'
   double-spacing rule, which it now takes off before routing
   (`runs/route6.rst`).
+- The ECO round to 943 ps and its sign-off: met on extracted wires by
+  threshold and size alone, within every allowance (`make check-eco`),
+  routed to zero router markers, SIGNOFF PASS for `fdm_eco`
+  (`runs/eco.rst`).
 - CI: the function sign-off (lock, design, bench, mutants, coverage), the flow
   through placement, the early sign-off on the placed database and the own
   checks: floorplan and scan targets, bump feed points, SLVT share, the scan
   shift through every chain, the four-state reset simulation and the ECO
   allowance check, each also run on a bad input that it must reject.
 
-Open (each with its row in `signoff/pending` where sign-off judges it):
+Open:
 
-- Hold: `phy_lane_start[7]` misses by 6.6 ps at FF after the repair stage,
-  which left that input path without a hold buffer although it has 441 ps
-  of setup slack. Before repair, 54 endpoints missed by up to 6.6 ps. The
-  repair stage now gives such leftover pins a delay cell of their own
-  (commit after f5b1c1a). Tried on the repaired database without routing,
-  it put HB1xp67 cells on `lane_start[7]` and `lane_start[0]` and read hold
-  +3.0 ps at FF (new wires not yet extracted); no routed run has it yet.
-- The repair stage's incremental route ends with 46 router markers at the
-  shared buffer's SRAM data inputs, where most of its hold buffers went. The
-  router stops working on them after its second pass. Sign-off's routing,
-  LVS and deck checks pass on that database, so the markers are the
-  router's own; why it sees them was not found.
-- Run time. Detailed routing takes 4 h 47 min and the repair stage's
-  incremental route at least 12 minutes more, so `make signoff` is far over
-  four hours. The first pass costs what the kit's example costs per square
-  micron, so the time lies in the later passes, which the first pass's
-  13,000 markers drive; the clock tree's spacing rule and the grid above M2
-  account for about a third of those early markers (`runs/drt1.rst`).
+- One clean `make signoff` from an empty `build/`, within about four hours.
+  The pass above came from a `make signoff` that resumed at the repair stage
+  from the route stage's database of an earlier session, and the flow that
+  built it takes about 8 h 10 min, 4 h 47 min of it in detailed routing.
+  Run `route7` (commit 6ff4d5f, the current flow) brings detailed routing
+  to 51 minutes; its sign-off passes every check but slew, where eight
+  pins read up to 0.3238 ns against 0.32 ns at FF (up to 1.2% over) and
+  the flow's own timing of the same database sees no slew violator at any
+  corner (`runs/route7.rst`). The ECO was not run on it.
+- Release 1.0: `signoff run --release` needs a clean `make signoff` with
+  both revisions passing; not run.
+- On `route6` the repair stage's incremental route ended with 84 router
+  markers (46 in the attempt before), most at the shared buffer's SRAM
+  write-data inputs where its hold buffers went, and the router stopped
+  working on them after its fourth pass. Sign-off's routing, LVS and deck
+  checks pass on that database, and the ECO round's route cleared them. On
+  `route7`, without the clock nets' spacing rule, the same stage's route
+  ends with none; that the rule caused them was not shown.
 - The clock tree's 190 ps delay chain at the `core_clk` root. The tree
   builder pads the ungated registers to the slowest gated group, the shared
   buffer's 256-register gates (`runs/cts4.rst`). Stronger gates and a
   clustered gate tree halve the chain at the clock-tree stage with equal skew
   and 271 fewer hold buffers; not in the flow, since it needs a routed run.
-- One clean `make signoff` from an empty `build/` within four hours. Run
-  `route6` was started as one but took two sessions, and its repair stage
-  ran three times before it converged (`runs/route6.rst`).
-- The 1.06 GHz ECO rounds (`make eco`), the ECO sign-off (`signoff/fdm_eco.toml`)
-  and the views of both revisions: the scripts are written and were tried on
-  copies of the `route2` database. A first round on the repaired `route6`
-  database (not a closed base) met 943 ps in the repair engine's estimate
-  without a buffer; its route, extraction and sign-off had not finished
-  (`runs/eco.rst`). Each round pays an incremental route of the whole die
-  (12 minutes or more for its first pass, `runs/drt1.rst`).
 - Three mutants survive and no test can reach them: an x8 compare in the framer
   that is true in every reachable state, the drain wait of the core link
   control, which only covers synchronizer settling that zero-delay simulation
