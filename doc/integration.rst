@@ -218,9 +218,11 @@ drops of the levels add, so the block's share must be left for the levels
 above it.
 
 The analysis of the current grid on the ``route2`` placement (run ``grid1``)
-read 2.50% on ``VDD`` and 2.09% on ``VSS``, against the block's 3%. A routed
-database with this grid has not been analysed yet; the README gives the
-latest figure with its run.
+read 2.50% on ``VDD`` and 2.09% on ``VSS``, against the block's 3%. The
+sign-off runs of the routed databases of run ``route6`` read 1.78% and 2.14%
+for the 980 ps base and 1.80% and 2.18% for the 943 ps revision, at the
+power of each revision's workload (120.3 and 122.0 mW at TT), so the block
+uses up to 73% of the 3% budget on ``VSS``.
 
 Scan and test mode
 ------------------
@@ -290,6 +292,10 @@ estimate.
 What is not signed off
 ----------------------
 
-Neither revision is signed off yet. The README lists the open items of the
-base database, and the ECO revision has not been built. Views built before
-sign-off serve floorplanning and early timing at the top only.
+Both revisions are signed off (SIGNOFF PASS) on the databases of run
+``route6``: the base at 980 ps and its ECO round at 943 ps. Those databases
+come from the flow before commit 6ff4d5f. The current flow takes the clock
+tree's spacing rule off, and its first run (``route7``) misses the slew
+limit at eight pins at FF, so views rebuilt from the current commit are not
+signed off until a run of it passes. No release has been declared. The
+README lists every open item.

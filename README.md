@@ -213,8 +213,9 @@ message, and `make check-eco` on the placed database and on a copy with one
 cell moved 11 um. It ends with a line `ci: N passed, M failed`. Dry runs on clean
 clones took 24 minutes (6b21946, beside a detailed route at eight threads),
 22 minutes (c9236d0, beside a six-thread job) and 43 minutes (88e5f0d, at the
-lowest priority beside a detailed route at fourteen threads), each with 14 of
-14 passed. Its time is bounded by the flow through placement
+lowest priority beside a detailed route at fourteen threads) and 51
+minutes (6ff4d5f, at lower priority beside two sign-off runs and a repair
+stage at fourteen threads), each with 14 of 14 passed. Its time is bounded by the flow through placement
 (synthesis and placement, about 20 minutes at eight threads), beside which the
 function sign-off runs (mutants 4 minutes, coverage and bench under 2); the
 early sign-off and the own checks add 4 minutes. Each of these is a check CI
