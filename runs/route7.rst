@@ -211,14 +211,31 @@ ps at SS (374.1) and a skew of 48.6 ps (41.5); clock slew 41.5 ps.
 
 The eight pins are 0.02 to 1.2% over the 320 ps limit, at FF only. The two
 worst are loads of ``net5875``, driven by the placement buffer
-``place5894`` (BUFx10) with 84 loads; the nets of the other six were not
-traced. The repair stage's
-own timing of the same database (the flow's extraction, all three corners)
-reports no slew violator, and the placement and global-route repairs aim at
-80% of the limit, so the flow never sees it; why sign-off's FF corner reads
-this net's slew above its SS figure was not found. A probe of repair_design
-on the repaired database stopped on ``RSZ-0074`` (no global route for a
-net), so no repair of it was tried.
+``place5894`` (BUFx10) with 84 loads (76.8 fF); the nets of the other six
+were not traced. The flow's own timing of the final database, with its
+extraction, reads the same figure at its fast corner and passes at the slow
+one:
+
+::
+
+   Pin _29191_/B2 ^ (corner slow)
+   max slew  320.00
+   slew      312.06
+   Slack       7.94 (MET)
+
+   Pin _29191_/B2 ^ (corner fast)
+   max slew  320.00
+   slew      323.85
+   Slack      -3.85 (VIOLATED)
+
+So the slew grows on the routed wire past what the placement and
+global-route repairs left (they aim at 80% of the limit on estimated
+wires), and the repair stage repairs hold and setup on the extracted wires
+but not slew. A first probe of ``report_check_types -max_slew -violators``
+without a corner listed nothing, which hid this for a while; a probe of
+repair_design on the repaired database stopped on ``RSZ-0074`` (no global
+route for a net) after ``global_route -start_incremental``, so a slew
+repair in the repair stage is still to be written and tried.
 
 Status
 ------

@@ -166,9 +166,11 @@ Open:
   built it takes about 8 h 10 min, 4 h 47 min of it in detailed routing.
   Run `route7` (commit 6ff4d5f, the current flow) brings detailed routing
   to 51 minutes; its sign-off passes every check but slew, where eight
-  pins read up to 0.3238 ns against 0.32 ns at FF (up to 1.2% over) and
-  the flow's own timing of the same database sees no slew violator at any
-  corner (`runs/route7.rst`). The ECO was not run on it.
+  pins read up to 0.3238 ns against 0.32 ns at FF (up to 1.2% over), on
+  the loads of a placement buffer with 84 loads. The flow's own timing reads
+  the same at its fast corner; the repair stage repairs hold and setup on
+  the extracted wires but not slew, which is the next step
+  (`runs/route7.rst`). The ECO was not run on it.
 - Release 1.0: `signoff run --release` needs a clean `make signoff` with
   both revisions passing; not run.
 - On `route6` the repair stage's incremental route ended with 84 router
@@ -212,8 +214,8 @@ input from `tests/cases/` or a plusarg, where it must fail with its own
 message, and `make check-eco` on the placed database and on a copy with one
 cell moved 11 um. It ends with a line `ci: N passed, M failed`. Dry runs on clean
 clones took 24 minutes (6b21946, beside a detailed route at eight threads),
-22 minutes (c9236d0, beside a six-thread job) and 43 minutes (88e5f0d, at the
-lowest priority beside a detailed route at fourteen threads) and 51
+22 minutes (c9236d0, beside a six-thread job), 43 minutes (88e5f0d, at the
+lowest priority beside a detailed route at fourteen threads), 51
 minutes (6ff4d5f, at lower priority beside two sign-off runs and a repair
 stage at fourteen threads), each with 14 of 14 passed. Its time is bounded by the flow through placement
 (synthesis and placement, about 20 minutes at eight threads), beside which the
