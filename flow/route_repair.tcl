@@ -59,6 +59,93 @@ proc flavour_swap {old new} {
   return [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $old ""] eq [regsub {_ASAP7_75t_(L|R|SL)$} $new ""]}]
 }
 
+# Loads above the slew target at any corner, by net: {pin slew x y}. Clock
+# nets are left to the tree and only named.
+proc slow_loads {target} {
+  set loads [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      puts [format "Slew: %s %.1f ps on clock net %s, left to the tree" [get_full_name $pin] $slew [$net getName]]
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    dict lappend loads [$net getName] [list [get_full_name $pin] $slew \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $loads
+}
+
+proc report_slew {label target} {
+  set count 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} continue
+    if {$slew > $target} { incr count }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "Slew %s: %d loads above %.0f ps, worst %.2f ps at %s" $label $count $target $worst $worst_pin]
+}
+
+# Groups the loads of one net so that no load lies further than reach from
+# its group's first load (Manhattan, database units).
+proc load_groups {loads reach} {
+  set groups {}
+  foreach load [lsort -real -index 2 $loads] {
+    lassign $load - - x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i 0] - - gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+        lset groups $i [concat [lindex $groups $i] [list $load]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $load] }
+  }
+  return $groups
+}
+
+# Puts a buffer in front of a group of loads of one net, at their centre;
+# the legalization below places it.
+proc add_load_buffer {loads master name} {
+  set block [ord::get_db_block]
+  set upstream [[sta::sta_to_db_pin [get_pins [lindex $loads 0 0]]] getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    lassign $load pin - x y
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    $iterm disconnect
+    $iterm connect $net
+    incr sx $x
+    incr sy $y
+  }
+  [$inst findITerm A] connect $upstream
+  [$inst findITerm Y] connect $net
+  set n [llength $loads]
+  $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+  $inst setPlacementStatus PLACED
+}
+
+# Slew target: 10% under the library's 320 ps limit.
+set slew_target [expr {[env_var_exists_and_non_empty ROUTE_SLEW_TARGET] ? $::env(ROUTE_SLEW_TARGET) : 288}]
+
 # LIBRARIES
 # The typical corner is loaded for its hold report; the SRAM views are
 # typical only and serve every corner.
@@ -105,6 +192,7 @@ if {$check_mode ne ""} {
 set ::clock_tree_built 1
 source $::env(FDM_SDC)
 report_slack "as routed, $::env(SIGNOFF_MODE) mode"
+report_slew "as routed" $slew_target
 if {$check_mode ne ""} {
   exit
 }
@@ -143,6 +231,9 @@ est::set_parasitics_src detailed_routing
 if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
   source $::env(ROUTE_EDIT_TCL)
 } else {
+  # Both lists below are read before the first edit.
+  set slow [slow_loads $slew_target]
+
   # INPUT PORT PATHS
   # A hold miss from an input port can look repaired to repair_timing without a
   # cell kept on it: in run route6, phy_lane_start[7] read -7.7 ps at FF on the
@@ -172,6 +263,25 @@ if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
     puts "Hold from a port: $name $slack ps, setup slack $setup ps, delay cell hold_leftover_$leftovers"
   }
   puts "Hold from ports: $leftovers delay cells"
+
+  # SLEW
+  # Extracted wires can slow a far load's edge more than the estimates that
+  # repair_design worked from. In run route7, eight loads of a BUFx10 with 84
+  # loads read up to 323.85 ps at FF against the library's 320 ps, as routed
+  # and after repair. Loads above the target at any corner get a buffer of
+  # their own, one for each group of them on a net.
+  set slew_reach [expr {round(20 * [$block getDbUnitsPerMicron])}]
+  set slew_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set slew_buffers 0
+  dict for {net loads} $slow {
+    foreach group [load_groups $loads $slew_reach] {
+      incr slew_buffers
+      add_load_buffer $group $slew_cell slew_split_$slew_buffers
+      puts [format "Slew: %d loads of %s (worst %.1f ps) behind slew_split_%d" [llength $group] $net \
+        [tcl::mathfunc::max {*}[lmap load $group {lindex $load 1}]] $slew_buffers]
+    }
+  }
+  puts "Slew: $slew_buffers buffers"
 
   log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
@@ -325,3 +435,4 @@ if {[env_var_exists_and_non_empty REPAIRED_SDC]} {
 
 extract_routed [file rootname $repaired_odb].spef
 report_slack "after repair, $::env(SIGNOFF_MODE) mode"
+report_slew "after repair" $slew_target

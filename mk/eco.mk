@@ -46,6 +46,6 @@ eco-check:
 	for log in $(sort $(wildcard $(ECO_LOGS)/eco_round_*.log)) $(ECO_LOGS)/eco_check_func.log $(ECO_LOGS)/eco_check_shift.log; do \
 	  echo "== $$(basename $$log .log)"; \
 	  grep -A4 -e '^Timing' $$log | grep -v -e '^--'; \
-	  grep -e '^Changes:' -e '^ECO:' -e '^Routing:' $$log || true; \
+	  grep -e '^Changes:' -e '^ECO:' -e '^Routing:' -e '^Slew' $$log || true; \
 	done > $(ECO_DIR)/summary.txt
 	cat $(ECO_DIR)/summary.txt
