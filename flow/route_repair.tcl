@@ -59,27 +59,27 @@ proc flavour_swap {old new} {
   return [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $old ""] eq [regsub {_ASAP7_75t_(L|R|SL)$} $new ""]}]
 }
 
-# Loads above the slew target at any corner, by net: {pin slew x y}. Clock
-# nets are left to the tree and only named.
-proc slow_loads {target} {
-  set loads [dict create]
+# Nets with a load above the slew target at any corner, with their worst
+# slew. Clock nets are left to the tree and only named.
+proc slow_nets {target} {
+  set nets [dict create]
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $target} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
     if {[$net getSigType] eq "CLOCK"} {
       puts [format "Slew: %s %.1f ps on clock net %s, left to the tree" [get_full_name $pin] $slew [$net getName]]
       continue
     }
-    set box [[$iterm getInst] getBBox]
-    dict lappend loads [$net getName] [list [get_full_name $pin] $slew \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name [$net getName]
+    if {![dict exists $nets $name] || $slew > [dict get $nets $name]} {
+      dict set nets $name $slew
+    }
   }
-  return $loads
+  return $nets
 }
 
 proc report_slew {label target} {
@@ -99,38 +99,31 @@ proc report_slew {label target} {
   puts [format "Slew %s: %d loads above %.0f ps, worst %.2f ps at %s" $label $count $target $worst $worst_pin]
 }
 
-# Groups the loads of one net so that no load lies further than reach from
-# its group's first load (Manhattan, database units).
-proc load_groups {loads reach} {
-  set groups {}
-  foreach load [lsort -real -index 2 $loads] {
-    lassign $load - - x y
-    set placed 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i 0] - - gx gy
-      if {abs($x - $gx) + abs($y - $gy) <= $reach} {
-        lset groups $i [concat [lindex $groups $i] [list $load]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} { lappend groups [list $load] }
+# The input pins of a net as {iterm x y}, binned on a square grid of the
+# given pitch (database units).
+proc load_bins {net pitch} {
+  set bins [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend bins [list [expr {$x / $pitch}] [expr {$y / $pitch}]] [list $iterm $x $y]
   }
-  return $groups
+  return [dict values $bins]
 }
 
-# Puts a buffer in front of a group of loads of one net, at their centre;
-# the legalization below places it.
+# Puts a buffer in front of a group of loads {iterm x y} of one net, at
+# their centre; the legalization below places it.
 proc add_load_buffer {loads master name} {
   set block [ord::get_db_block]
-  set upstream [[sta::sta_to_db_pin [get_pins [lindex $loads 0 0]]] getNet]
+  set upstream [[lindex $loads 0 0] getNet]
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   set sx 0
   set sy 0
   foreach load $loads {
-    lassign $load pin - x y
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign $load iterm x y
     $iterm disconnect
     $iterm connect $net
     incr sx $x
@@ -139,7 +132,7 @@ proc add_load_buffer {loads master name} {
   [$inst findITerm A] connect $upstream
   [$inst findITerm Y] connect $net
   set n [llength $loads]
-  $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+  $inst setLocation [expr {$sx / $n - [$master getWidth] / 2}] [expr {$sy / $n - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
 
@@ -232,7 +225,7 @@ if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
   source $::env(ROUTE_EDIT_TCL)
 } else {
   # Both lists below are read before the first edit.
-  set slow [slow_loads $slew_target]
+  set slow [slow_nets $slew_target]
 
   # INPUT PORT PATHS
   # A hold miss from an input port can look repaired to repair_timing without a
@@ -265,21 +258,30 @@ if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
   puts "Hold from ports: $leftovers delay cells"
 
   # SLEW
-  # Extracted wires can slow a far load's edge more than the estimates that
-  # repair_design worked from. In run route7, eight loads of a BUFx10 with 84
-  # loads read up to 323.85 ps at FF against the library's 320 ps, as routed
-  # and after repair. Loads above the target at any corner get a buffer of
-  # their own, one for each group of them on a net.
-  set slew_reach [expr {round(20 * [$block getDbUnitsPerMicron])}]
+  # Extracted wires can slow a load's edge more than the estimates that
+  # repair_design worked from. In run route7, eight loads of net5875, which
+  # a BUFx10 drives to 84 loads across 36 um by 16 um, read up to 323.85 ps
+  # at FF against the library's 320 ps. A buffer in front of the far loads
+  # alone (run route8) left the rest of the wire on the driver: its input
+  # read 251 ps at SS and the path through it missed setup by 32.3 ps. So
+  # every net with a load above the target at any corner is split whole: its
+  # loads are binned on a 12 um grid and each bin of two or more gets a
+  # buffer at its centre, leaving the driver a short net of buffer inputs.
+  set slew_pitch [expr {round(12 * [$block getDbUnitsPerMicron])}]
   set slew_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set slew_buffers 0
-  dict for {net loads} $slow {
-    foreach group [load_groups $loads $slew_reach] {
+  dict for {name worst} $slow {
+    set net [$block findNet $name]
+    set loads 0
+    set buffers 0
+    foreach bin [load_bins $net $slew_pitch] {
+      incr loads [llength $bin]
+      if {[llength $bin] < 2} continue
       incr slew_buffers
-      add_load_buffer $group $slew_cell slew_split_$slew_buffers
-      puts [format "Slew: %d loads of %s (worst %.1f ps) behind slew_split_%d" [llength $group] $net \
-        [tcl::mathfunc::max {*}[lmap load $group {lindex $load 1}]] $slew_buffers]
+      incr buffers
+      add_load_buffer $bin $slew_cell slew_split_$slew_buffers
     }
+    puts [format "Slew: %s (worst %.1f ps), %d loads behind %d buffers" $name $worst $loads $buffers]
   }
   puts "Slew: $slew_buffers buffers"
 
