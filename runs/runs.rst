@@ -194,6 +194,33 @@ something is beside this file.
      - 35,667
      - 5,794.4 (cells, sign-off)
      - ``route7.rst``
+   * - ``route8``
+     - 2b4c85b (slew repair at a net's far loads in the repair stage),
+       ``make signoff`` from an empty build folder
+     - GDS; sign-off of the base stopped after it failed setup at one
+       endpoint (the slew repair's buffer)
+     - -32.3 (sign-off, SS)
+     - -32.3
+     - +3.0 (flow, FF)
+     - 0
+     - 0 router markers after six passes in 35 min, and 0 after the
+       repair stage's route
+     - 
+     - 
+     - ``route8.rst``
+   * - ``route8 repaired 2``
+     - route stage of ``route8``; repair stage of 72878f3 (the slow net
+       split whole), from ``make signoff`` resumed in the same checkout
+     - GDS, the whole sign-off run: SIGNOFF PASS
+     - +17.4 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 router markers after the repair stage's route; sign-off's
+       routing, LVS and deck checks pass
+     - 35,672
+     - 5,794.9 (cells, sign-off)
+     - ``route8.rst``, ``eco.rst``
    * - ``drt1``
      - global-route database of ``route6`` (73f4892)
      - first 30% of the first router pass on copies with parts of the grid
