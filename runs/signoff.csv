@@ -24,16 +24,16 @@ fdm_eco,bench_offered_beats_per_cycle_pct,98
 fdm_eco,bench_read_port_beats_per_cycle_pct,98
 fdm_eco,bench_steady_end_ns,10567.8
 fdm_eco,bench_steady_start_ns,2375.8
-fdm_eco,cell_area_um2,5812.61
+fdm_eco,cell_area_um2,5794.92
 fdm_eco,core_area_um2,42816.7
 fdm_eco,die_area_um2,44672.7
 fdm_eco,excepted_endpoints,612
 fdm_eco,exceptions,20
-fdm_eco,hold_slack_ns,0.003016
+fdm_eco,hold_slack_ns,0.002962
 fdm_eco,max_delays_ns,0.9
 fdm_eco,period_ns,0.943
-fdm_eco,power_mw,121.996
-fdm_eco,setup_slack_ns,0.003698
+fdm_eco,power_mw,121.945
+fdm_eco,setup_slack_ns,0.004497
 fdm_eco,synth_cells,31270
 fdm_eco,timed_endpoints,39282
-fdm_eco,wire_length_um,456721
+fdm_eco,wire_length_um,450055
