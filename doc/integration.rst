@@ -219,10 +219,10 @@ above it.
 
 The analysis of the current grid on the ``route2`` placement (run ``grid1``)
 read 2.50% on ``VDD`` and 2.09% on ``VSS``, against the block's 3%. The
-sign-off runs of the routed databases of run ``route6`` read 1.78% and 2.14%
-for the 980 ps base and 1.80% and 2.18% for the 943 ps revision, at the
-power of each revision's workload (120.3 and 122.0 mW at TT), so the block
-uses up to 73% of the 3% budget on ``VSS``.
+sign-off runs of run ``route8``, which the current flow builds, read 1.78%
+and 2.14% for the 980 ps base and 1.80% and 2.18% for the 943 ps revision, at
+the power of each revision's workload (120.2 and 121.9 mW at TT),
+so the block uses up to 73% of the 3% budget on ``VSS``.
 
 Scan and test mode
 ------------------
@@ -293,9 +293,8 @@ What is not signed off
 ----------------------
 
 Both revisions are signed off (SIGNOFF PASS) on the databases of run
-``route6``: the base at 980 ps and its ECO round at 943 ps. Those databases
-come from the flow before commit 6ff4d5f. The current flow takes the clock
-tree's spacing rule off, and its first run (``route7``) misses the slew
-limit at eight pins at FF, so views rebuilt from the current commit are not
-signed off until a run of it passes. No release has been declared. The
-README lists every open item.
+``route8``, which the current flow builds: the base at 980 ps and its ECO
+round at 943 ps, both from ``make signoff`` at commit 72878f3. That run came
+from two invocations in one session, the second resumed at the repair stage
+(the README says how); one uninterrupted ``make signoff`` of the current
+commit has not been run. ``signoff run --release`` passes for both configurations; release 1.0 is not declared until one uninterrupted ``make signoff`` repeats it. The README lists every open item.

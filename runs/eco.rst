@@ -3,9 +3,106 @@ ECO rounds to 943 ps
 
 Each round runs the repair stage with ``eco/eco_round.tcl`` as its edit on
 the database of the round before, under ``eco/fdm_eco.sdc`` (``core_clk`` at
-943 ps). The base is the repaired database of
-run ``route6`` after the fourth attempt of its repair stage (025d657), which
-``signoff run signoff/fdm.toml`` signs off at 980 ps (``signoff_route6.rst``).
+943 ps). Two bases have been taken to 943 ps:
+
+- run ``route8`` after the second attempt of its repair stage (72878f3),
+  which ``signoff run signoff/fdm.toml`` signs off at 980 ps
+  (``route8.rst``); this is the base that the current flow builds, and its
+  round is in the section "Round 1 on route8" below;
+- run ``route6`` after the fourth attempt of its repair stage (025d657),
+  signed off in ``signoff_route6.rst``; the table and the sections after it
+  are that round.
+
+Round 1 on route8
+-----------------
+
+``make eco`` in the second ``make signoff`` of run ``route8`` (twelve
+threads, 19:43 to 20:29 with the final stage and ``make eco-check``):
+
+::
+
+   Timing as routed, func mode (ps, core_clk at 943 ps)
+     corner  setup WNS    setup TNS   hold WNS     hold TNS
+     slow        -15.5        -23.7       10.6          0.0
+     typ          93.6          0.0        6.6          0.0
+     fast        139.3          0.0        3.0          0.0
+   ECO: 1530 clock cells and 1068 clock nets held
+   ECO: 0 cells added (round limit 1070), SLVT 6.2% of 35672 cells (limit 32%)
+   Changes: 0 cells added, 1 resized, 3 threshold swaps, 0 moved (largest 0.00 um )
+   Routing: wires of 0 nets taken out, 4 nets to route
+
+The base of ``route8`` misses 943 ps by less than ``route6``'s (-15.5
+against -20.7 ps), and one resize and three threshold swaps mend it. The
+incremental route took 27 min 35 s (4 h 44 min of CPU, peak 25.2 GB) for
+the four nets, since the router's first pass checks the whole block: 124
+markers after it, none after the third pass. ``make eco-check``, extracted:
+
+::
+
+   == eco_check_func
+   Timing as routed, func mode (ps, core_clk at 943 ps)
+     corner  setup WNS    setup TNS   hold WNS     hold TNS
+     slow          4.7          0.0       10.6          0.0
+     typ          93.6          0.0        6.6          0.0
+     fast        139.3          0.0        3.0          0.0
+   Slew as routed: 0 loads above 288 ps, worst 268.14 ps at u_back_end.u_descriptor_queue.gen_entry[63].u_gate.u_icg/SE
+   == eco_check_shift
+   Timing as routed, shift mode (ps, core_clk at 10000 ps)
+     slow        574.7          0.0        8.2          0.0
+     typ         679.7          0.0        9.0          0.0
+     fast        733.9          0.0        3.6          0.0
+
+``make check-eco``:
+
+::
+
+   base cells 35685 (taps, fill and decaps left out)
+   added 0 (limit 1070), removed 0, resized 4
+   moved 0 (limit 1784), largest move 0.00 um (limit 10.0 um)
+   ECO CHECK PASSED
+
+``make check-slvt`` read 6.2% (2,208 of 35,672) and ``make scan-shift``
+passed on the ECO database. The ECO database differs from the base by four
+cells in place, so the base's pictures (``route8_layout.png``) stand for it.
+
+``signoff run signoff/fdm_eco.toml --record`` in the same ``make signoff``
+(twelve jobs, 22 minutes):
+
+::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS fdm_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock is not applicable there because the run's clean clone had no lock
+beside it; the release run from the project's checkout compared it (README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - period
+     - 0.943 ns
+   * - setup slack, SS / TT / FF (``func``)
+     - +4.5 / +94.2 / +139.8 ps
+   * - hold slack, SS / TT / FF (both modes)
+     - +10.7 / +6.7 / +3.0 ps
+   * - worst slew, SS
+     - 0.2681 ns (at most 0.32)
+   * - IR drop, VDD / VSS
+     - 1.80% / 2.18%
+   * - power at TT, workload at 943 ps
+     - 121.9 mW, 100.0 mW of it in macros
+   * - cells added / moved (goals 1,149 / 1,916)
+     - 0 / 0
+   * - frozen against the base (logic, pins, pin order, outline, clock tree,
+       M8, M9, V7, V8)
+     - pass
+   * - deck
+     - no marker beyond the stock rules (31,838 in those), 92 of 459 windows
+
+Round 1 on route6
+-----------------
 Timing is the round's own, in ``func`` mode; setup at SS, hold at FF and TT.
 An earlier round 1 ran on the third attempt's database (e318970), which
 still missed hold at one endpoint; its route was stopped unfinished.

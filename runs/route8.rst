@@ -172,3 +172,112 @@ After repair, extracted:
      typ         106.6          0.0        6.6          0.0
      fast        152.3          0.0        3.0          0.0
    Slew after repair: 0 loads above 288 ps, worst 267.74 ps at u_back_end.u_descriptor_queue.gen_entry[63].u_gate.u_icg/SE
+
+Sign-off and the rest of make signoff
+-------------------------------------
+
+The second ``make signoff`` went on through every step and ended at 21:02
+(2 h 29 min 23 s, peak resident 26.0 GB), with ``build/signoff/steps.txt``:
+
+::
+
+   signoff fdm: passed
+   check-bumps: passed
+   check-floorplan: passed
+   check-slvt base: passed
+   reset-xcheck: passed
+   scan-shift base: passed
+   clock-report: passed
+   views base: passed
+   eco: passed
+   check-eco: passed
+   check-slvt eco: passed
+   scan-shift eco: passed
+   signoff fdm_eco: passed
+   views eco: passed
+
+``signoff run signoff/fdm.toml --record`` (twelve jobs, 17 min):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 212 s
+   PASS  slack        36 of 36 items passed, 218 s
+   SIGNOFF PASS fdm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock was not applicable because the clean clone had no lock beside it;
+``signoff run signoff/fdm.toml --only lock`` from the project's checkout
+passed (2 of 2), and so did the release run's lock check (README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route7`` (sign-off)
+     - ``route8 repaired 2`` (sign-off)
+   * - verdict
+     - FAIL (slew at FF)
+     - SIGNOFF PASS
+   * - setup WNS, SS / TT / FF (``func``)
+     - +17.5 ps at SS (TT and FF not noted in its record)
+     - +17.4 / +107.1 / +152.8 ps
+   * - hold WNS, SS / TT / FF (both modes)
+     - +10.8 / +6.7 / +2.9 ps
+     - +10.7 / +6.7 / +3.0 ps
+   * - worst slew
+     - 0.3238 ns at FF (8 pins over 0.32)
+     - 0.2677 ns at SS, an ICG's ``scan_en`` pin; 0.2632 ns at FF
+   * - IR drop, VDD / VSS
+     - 1.78% / 2.14%
+     - 1.78% / 2.14%
+   * - power at TT
+     - 120.2 mW
+     - 120.2 mW (98.6 in macros)
+   * - placed cells, cell area
+     - 35,667, 5,794.4 um2
+     - 35,672, 5,794.9 um2
+   * - wire length
+     - 450,018 um
+     - 450,055 um
+   * - ``core_clk`` mean latency and skew, SS
+     - 397.3 ps, 48.6 ps
+     - 397.3 ps, 48.6 ps
+   * - deck
+     - stock rules only
+     - stock rules only (31,841 markers there, 92 of 459 windows)
+
+``make clock-report`` on the final database:
+
+::
+
+   clock     corner  sinks   min ps  mean ps   max ps  skew ps
+   core_clk  SS       6896    374.8    397.3    423.5     48.6
+   rx_clk    SS       1301    195.6    206.8    225.0     29.5
+   axi_clk   SS         98     76.9     79.4     82.4      5.6
+   core_clk  FF       6896    209.6    227.6    256.9     47.3
+   rx_clk    FF       1301    111.2    119.8    136.5     25.3
+   axi_clk   FF         98     42.5     45.0     47.9      5.4
+
+The ECO round on this base and its sign-off are in ``eco.rst``.
+
+Status
+------
+
+Both revisions pass sign-off from the current flow. What ``route8`` still
+leaves open: it is not one uninterrupted ``make signoff`` (the second
+invocation resumed at the repair stage), and its summed time, 3 h 37 min at
+twelve threads (68 min to the end of the route in the first invocation,
+2 h 29 min in the second), stands in for that of one run.
+
+Release runs
+------------
+
+From the project's checkout, with ``build/`` linked to this run's folder:
+
+::
+
+   signoff run signoff/fdm.toml --release -j 4      (at 55e8f96, 54 min beside other work)
+   SIGNOFF PASS fdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/fdm_eco.toml --release -j 8  (files of a4bcac9, 27 min)
+   SIGNOFF PASS fdm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both compared the lock and the recorded figures (``record``: 21 of 21).
