@@ -268,6 +268,15 @@ invocation resumed at the repair stage), and its summed time, 3 h 37 min at
 twelve threads (68 min to the end of the route in the first invocation,
 2 h 29 min in the second), stands in for that of one run.
 
+The flow's stock final report (``6_finish.rpt``) reads hold -0.92 ps at
+its fast corner, from ``u_back_end.u_shared_buffer.write_a_odd[124]`` to the
+write-data pin ``wd_in[124]`` of ``u_bank_a_odd.u_macro``, in both attempts.
+The repair stage's own timing after extraction (three corners, the SPEF read
+for each) reads +3.0 ps at FF, and sign-off +3.0 ps. The stock report reads
+the SPEF once with several corners loaded, which the tool notes say left
+fast-corner hold 6 ps off on another block; that is the likely cause, not
+traced here.
+
 Release runs
 ------------
 

@@ -168,6 +168,11 @@ Open:
 - The repair stage takes out the wires of every net of a cell whose pins
   changed nets, so a slew split of 84 loads reroutes 412 nets where about
   90 changed; more routing than the change needs, left as it is.
+- The flow's stock final report (`6_finish.rpt`) of `route8` reads hold
+  -0.92 ps at its fast corner on an SRAM write-data pin of the shared
+  buffer, where the repair stage's timing reads +3.0 ps and sign-off +3.0 ps
+  at FF. The likely cause is the stock report's single SPEF read with
+  several corners loaded, a trap the tool notes describe; not traced.
 - The clock tree's 190 ps delay chain at the `core_clk` root. The tree
   builder pads the ungated registers to the slowest gated group, the shared
   buffer's 256-register gates (`runs/cts4.rst`). Stronger gates and a
