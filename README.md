@@ -226,7 +226,8 @@ clones took 24 minutes (6b21946, beside a detailed route at eight threads),
 lowest priority beside a detailed route at fourteen threads), 51
 minutes (6ff4d5f, at lower priority beside two sign-off runs and a repair
 stage at fourteen threads), 26 minutes (2b4c85b, at the lowest priority
-beside a `make signoff` at twelve threads), each with 14 of 14 passed. Its time is bounded by the flow through placement
+beside a `make signoff` at twelve threads), 28 minutes (12fe634, alone on
+the machine), each with 14 of 14 passed. Its time is bounded by the flow through placement
 (synthesis and placement, about 20 minutes at eight threads), beside which the
 function sign-off runs (mutants 4 minutes, coverage and bench under 2); the
 early sign-off and the own checks add 4 minutes. Each of these is a check CI
