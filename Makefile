@@ -85,6 +85,13 @@ reset-xcheck:
 check-slvt:
 	SLVT_ODB=$(abspath $(SLVT_ODB)) openroad -no_init -no_splash -threads 1 -exit scripts/check_slvt.tcl
 
+# The framer's x8 beat completion never sees a stale lane part (a proof on
+# three RTL units); must also be seen to fail:
+#   make prove-framer-part FRAMER_PART_EXPECT="proved proved proved"
+.PHONY: prove-framer-part
+prove-framer-part:
+	FRAMER_PART_DIR=$(WORK)/framer_part tests/formal/framer_part.sh
+
 # Scan shift through every chain of a database; must also be seen to fail:
 #   make scan-shift SCAN_EDIT=tests/cases/scan_enable_open.tcl
 SCAN_ODB ?= $(OUT)/placed.odb

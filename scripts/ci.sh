@@ -56,6 +56,8 @@ step slvt_check_rejects_low_limit rejects "SLVT CHECK FAILED: SLVT share" make c
 step scan_shift make scan-shift
 step scan_shift_rejects_open_enable rejects "SCAN SHIFT FAIL" make scan-shift SCAN_EDIT=tests/cases/scan_enable_open.tcl
 step reset_xcheck make reset-xcheck
+step framer_part_proof make prove-framer-part
+step framer_part_proof_rejects_reachable rejects "FRAMER PART PROOF FAILED" make prove-framer-part FRAMER_PART_EXPECT="proved proved proved"
 step eco_allowance make check-eco ECO_BASE_ODB=build/fdm/placed.odb ECO_ODB=build/fdm/placed.odb
 step eco_check_rejects_long_move rejects "ECO CHECK FAILED: moved more than" make check-eco ECO_BASE_ODB=build/fdm/placed.odb ECO_ODB=build/fdm/placed.odb ECO_EDIT=tests/cases/eco_moved_11um.tcl
 step reset_xcheck_rejects_missing_reset rejects "RESET XCHECK FAIL" make reset-xcheck RESET_XCHECK_ARGS=+skip_reset=axi

@@ -151,8 +151,9 @@ Closed:
 - CI: the function sign-off (lock, design, bench, mutants, coverage), the flow
   through placement, the early sign-off on the placed database and the own
   checks: floorplan and scan targets, bump feed points, SLVT share, the scan
-  shift through every chain, the four-state reset simulation and the ECO
-  allowance check, each also run on a bad input that it must reject.
+  shift through every chain, the four-state reset simulation, the framer's
+  last-part proof and the ECO allowance check, each also run on a bad input
+  that it must reject.
 
 Open:
 
@@ -178,12 +179,33 @@ Open:
   buffer's 256-register gates (`runs/cts4.rst`). Stronger gates and a
   clustered gate tree halve the chain at the clock-tree stage with equal skew
   and 271 fewer hold buffers; not in the flow, since it needs a routed run.
-- Three mutants survive and no test can reach them: an x8 compare in the framer
-  that is true in every reachable state, the drain wait of the core link
-  control, which only covers synchronizer settling that zero-delay simulation
-  cannot show, and a route-table read-data load that no output sees. The
-  reference model accepts either outcome for a link-down that comes after a
-  core reset but before delivery resumes, so that corner is checked loosely.
+- Three mutants survive (mutant check of c849bdb's function sign-off: 29 of
+  30 over all modules, 18 of 20 in control). Each was traced on its ports in
+  simulation, and none can be caught by a check that the interface
+  specification supports, so no test was added:
+  - the framer's x8 last-part compare held true: `make prove-framer-part`
+    proves (ABC's pdr, from a reset, every rx-side input free) that no valid
+    beat under an x8 width carries a non-zero lane part, so the mutant
+    changes nothing. The stale part does exist for one cycle after a retrain
+    from x2 or x4 to x8, but without a valid beat; the proof's two sanity
+    conditions reach both halves of it;
+  - the drain count of the core link control left free-running: the drain's
+    three-cycle wait for synchronizer settling then ends 0 to 3 cycles
+    early, so `switch_link_up` falls 1 to 3 `core_clk` cycles sooner. In
+    zero-delay simulation the last write pointers are always in before the
+    drain starts (a probe of the bench, not kept, counted 1,080 drains over
+    168 runs of the link-down tests at four `core_clk` periods and six
+    seeds, with no word ever waiting in a drain),
+    so no flit is lost, and the specification bounds that fall only from
+    above (within 64 cycles). The settling itself is not shown by any test;
+  - the route table's read-data register loaded in every state: `axi_rdata`
+    then differs after a route-table write, but only while `axi_rvalid` is
+    low, where neither the specification nor AXI4-Lite defines it (the
+    design itself shows a stale route-table word there).
+
+  The reference model accepts either outcome for a link-down that comes
+  after a core reset but before delivery resumes, so that corner is
+  checked loosely.
 - Flat timing across a hierarchy does not apply: the design is one flat level.
 
 ## Release
@@ -219,8 +241,9 @@ beside the flow through placement, then `signoff run --early` on the placed
 database and the own checks: `make check-floorplan`, `make check-bumps`, `make
 check-slvt`, `make scan-shift` and `make reset-xcheck`, each once more on a bad
 input from `tests/cases/` or a plusarg, where it must fail with its own
-message, and `make check-eco` on the placed database and on a copy with one
-cell moved 11 um. It ends with a line `ci: N passed, M failed`. Dry runs on clean
+message, `make prove-framer-part`, once more with an expectation of three
+proofs where two conditions are reachable, and `make check-eco` on the
+placed database and on a copy with one cell moved 11 um. It ends with a line `ci: N passed, M failed`. Dry runs on clean
 clones took 24 minutes (6b21946, beside a detailed route at eight threads),
 22 minutes (c9236d0, beside a six-thread job), 43 minutes (88e5f0d, at the
 lowest priority beside a detailed route at fourteen threads), 51
