@@ -219,7 +219,7 @@ above it.
 
 The analysis of the current grid on the ``route2`` placement (run ``grid1``)
 read 2.50% on ``VDD`` and 2.09% on ``VSS``, against the block's 3%. The
-sign-off runs of run ``route8``, which the current flow builds, read 1.78%
+sign-off runs of run ``route9``, which the current flow builds, read 1.78%
 and 2.14% for the 980 ps base and 1.80% and 2.18% for the 943 ps revision, at
 the power of each revision's workload (120.2 and 121.9 mW at TT),
 so the block uses up to 73% of the 3% budget on ``VSS``.
@@ -293,8 +293,7 @@ What is not signed off
 ----------------------
 
 Both revisions are signed off (SIGNOFF PASS) on the databases of run
-``route8``, which the current flow builds: the base at 980 ps and its ECO
-round at 943 ps, both from ``make signoff`` at commit 72878f3. That run came
-from two invocations in one session, the second resumed at the repair stage
-(the README says how); one uninterrupted ``make signoff`` of the current
-commit has not been run. ``signoff run --release`` passes for both configurations; release 1.0 is not declared until one uninterrupted ``make signoff`` repeats it. The README lists every open item.
+``route9``, one uninterrupted ``make signoff`` of commit c849bdb from an
+empty build folder: the base at 980 ps and its ECO round at 943 ps.
+``signoff run --release`` passes for both configurations, which makes
+these databases release 1.0. The README lists every open item.

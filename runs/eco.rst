@@ -5,13 +5,52 @@ Each round runs the repair stage with ``eco/eco_round.tcl`` as its edit on
 the database of the round before, under ``eco/fdm_eco.sdc`` (``core_clk`` at
 943 ps). Two bases have been taken to 943 ps:
 
-- run ``route8`` after the second attempt of its repair stage (72878f3),
-  which ``signoff run signoff/fdm.toml`` signs off at 980 ps
-  (``route8.rst``); this is the base that the current flow builds, and its
-  round is in the section "Round 1 on route8" below;
+- run ``route9``, one uninterrupted ``make signoff`` of c849bdb, and run
+  ``route8`` after the second attempt of its repair stage (72878f3), which
+  built the same base database; ``signoff run signoff/fdm.toml`` signs it
+  off at 980 ps (``route9.rst``, ``route8.rst``). Its round is in the
+  sections "Round 1 on route9" and "Round 1 on route8" below;
 - run ``route6`` after the fourth attempt of its repair stage (025d657),
   signed off in ``signoff_route6.rst``; the table and the sections after it
   are that round.
+
+Round 1 on route9
+-----------------
+
+``make eco`` in the ``make signoff`` of run ``route9`` (twelve threads,
+01:03 to 01:49 with the final stage, beside a release run of the base at
+four jobs) repeated the round on ``route8`` line for line:
+
+::
+
+   Timing as routed, func mode (ps, core_clk at 943 ps)
+     slow        -15.5        -23.7       10.6          0.0
+   ECO: 0 cells added (round limit 1070), SLVT 6.2% of 35672 cells (limit 32%)
+   Changes: 0 cells added, 1 resized, 3 threshold swaps, 0 moved (largest 0.00 um )
+   Routing: wires of 0 nets taken out, 4 nets to route
+   [INFO DRT-0267] cpu time = 04:53:36, elapsed time = 00:29:52, memory = 21957.05 (MB), peak = 24984.73 (MB)
+   Timing after repair, func mode (ps, core_clk at 943 ps)
+     slow          4.7          0.0       10.6          0.0
+     typ          93.6          0.0        6.6          0.0
+     fast        139.3          0.0        3.0          0.0
+
+``make check-eco`` (added 0, removed 0, resized 4, moved 0 of 35,685),
+``make check-slvt`` (6.2%) and ``make scan-shift`` passed on the ECO
+database. ``signoff run signoff/fdm_eco.toml --record`` in the same run
+(twelve jobs, 27 min beside a CI dry run and a release run):
+
+::
+
+   PASS  frozen       9 of 9 items passed, 348 s
+   PASS  slack        36 of 36 items passed, 321 s
+   PASS  ir           2 of 2 items passed, 1456 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS fdm_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every figure of its report equals that of the round on ``route8`` (the two
+``report.json`` files differ only in the bench's simulation time), and its
+record left ``runs/signoff.csv`` unchanged: setup +4.5 ps at SS, hold +3.0
+ps at FF, IR 1.80% / 2.18%, 121.9 mW, 31,838 stock deck markers.
 
 Round 1 on route8
 -----------------

@@ -221,6 +221,19 @@ something is beside this file.
      - 35,672
      - 5,794.9 (cells, sign-off)
      - ``route8.rst``, ``eco.rst``
+   * - ``route9``
+     - c849bdb (flow of 72878f3), one ``make signoff`` from an empty build
+       folder
+     - GDS of both revisions, the whole sign-off run of each: SIGNOFF PASS
+     - +17.4 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 router markers after six passes in 38 min, and 0 after the
+       repair stage's route; every figure equal to ``route8 repaired 2``
+     - 35,672
+     - 5,794.9 (cells, sign-off)
+     - ``route9.rst``, ``eco.rst``
    * - ``drt1``
      - global-route database of ``route6`` (73f4892)
      - first 30% of the first router pass on copies with parts of the grid

@@ -10,28 +10,24 @@ flit back 1,024 bits at a time. Control is AXI4-Lite. It is one flat block with
 13 SRAM macros, to be signed off at 1.02 GHz (980 ps) and taken to 1.06 GHz
 (943 ps) by timing ECO.
 
-![Routed design, run route8](runs/route8_layout.png)
+![Routed design, runs route8 and route9](runs/route8_layout.png)
 
-Routed layout of run `route8` after its repair stage (`route8 repaired 2`,
-flow of 72878f3, RTL of 62a90a7, supply nets hidden): shared-buffer bank
-pairs on the north row with the route table between them, lane buffers in
-the south row, destripe, window and crossbar in the band between. The
-congestion map of its global route is `runs/route8_congestion.png`.
+Routed layout of run `route9`, the one uninterrupted `make signoff` of
+c849bdb (flow of 72878f3, RTL of 62a90a7, supply nets hidden). Its picture
+and congestion map came out byte for byte equal to run `route8`'s, which
+are kept (`runs/route8_layout.png`, `runs/route8_congestion.png`):
+shared-buffer bank pairs on the north row with the route table between
+them, lane buffers in the south row, destripe, window and crossbar in the
+band between.
 
-**Status: both revisions signed off on the current flow (run `route8`, 72878f3); `signoff run --release` passes on both; release 1.0 not yet declared.**
-`make signoff` built run `route8` from a clean clone with an empty
-`build/` and gives **SIGNOFF PASS** for `fdm` at 980 ps in both modes at
-SS, TT and FF, with nothing on the pending list and every own check
-passing (`runs/route8.rst`). It took two `make signoff` invocations in one
-session: the first, from the empty folder at 2b4c85b, built every stage to
-GDS and failed setup at one endpoint by 32.3 ps, which its new slew repair
-had caused; the second, at 72878f3 in the same checkout, found synthesis to
-route up to date (same input hashes) and reran from the repair stage with
-the slow net split whole. So the stages up to the route come from one clean
-run and the rest from a resumed one; a single uninterrupted `make signoff`
-of 72878f3 has not been run. Its stage times add up to 3 h 37 min at twelve
-threads (see below); the second invocation ran 2 h 29 min and ended with
-all 14 steps passed.
+**Status: release 1.0. Both revisions are signed off from one uninterrupted `make signoff` (run `route9`, c849bdb), and `signoff run --release` passes on both.**
+`make signoff NUM_CORES=12`, started in a clean clone of c849bdb with an
+empty `build/`, ran every step to the end in 4 h 00 min and ended with all 14
+steps passed (`runs/route9.rst`). It gives **SIGNOFF PASS** for `fdm` at
+980 ps in both modes at SS, TT and FF, with nothing on the pending list and
+every own check passing. Every figure equals that of run `route8`, which
+the same flow had built in two invocations; the record it wrote left
+`runs/signoff.csv` unchanged.
 
 The same `make signoff` went on to the 943 ps revision: one ECO round of
 one resize and three threshold swaps, no cell added or moved, routed to
@@ -39,23 +35,24 @@ zero router markers, reads setup +4.7 ps at SS and hold +3.0 ps at FF on its
 extracted wires, and `signoff run signoff/fdm_eco.toml --record` gives
 **SIGNOFF PASS** for `fdm_eco` (`runs/eco.rst`); `make check-eco` and the
 views of both revisions passed. `signoff run --release` then passed for
-`fdm` and for `fdm_eco` on those databases (see "Release" below). Release
-1.0 is not declared, because one uninterrupted `make signoff` of the
-current flow has not yet been run.
+`fdm` and for `fdm_eco` on those databases (see "Release" below).
 
 **RTL freeze** is declared at the RTL of commit 62a90a7 (unchanged since).
 
 ## Targets and results
 
-Base figures are from the whole sign-off run of `route8 repaired 2`
-(`signoff run signoff/fdm.toml --record` in `make signoff`, flow of 72878f3,
-recorded in `runs/signoff.csv`; `runs/route8.rst`), own checks from the same
-`make signoff`. ECO figures are from the whole sign-off run of `fdm_eco` in the same `make signoff`, on the ECO round of that base (`runs/eco.rst`). Rows that name `route2` are from the
-whole sign-off run of that run (`runs/signoff_route2.rst`, flow of c3a7810).
+Base figures are from the whole sign-off run of run `route9`
+(`signoff run signoff/fdm.toml --record` in one `make signoff` of c849bdb,
+recorded in `runs/signoff.csv`; `runs/route9.rst`), own checks from the
+same `make signoff`; each equals the figure of `route8 repaired 2` (flow of
+72878f3, `runs/route8.rst`). ECO figures are from the whole sign-off run of
+`fdm_eco` in the same `make signoff`, on the ECO round of that base
+(`runs/eco.rst`). Rows that name `route2` are from the whole sign-off run
+of that run (`runs/signoff_route2.rst`, flow of c3a7810).
 
 | target | specification | 980 ps base | 943 ps ECO revision |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (`route8 repaired 2`, 72878f3) | **SIGNOFF PASS** (`route8` ECO round 1, 72878f3) |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (`route9`, c849bdb) | **SIGNOFF PASS** (`route9` ECO round 1, c849bdb) |
 | `core_clk` setup at SS, routed and extracted | 980 / 943 ps | WNS +17.4 ps, TNS 0 | WNS +4.5 ps, TNS 0 |
 | hold at SS / TT / FF, both modes | 0 or better | +10.7 / +6.7 / +3.0 ps | +10.7 / +6.7 / +3.0 ps |
 | slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 0.2677 ns against 0.32 (an ICG's `scan_en` pin), worst load 11.8 fF against 23.0 | met; worst slew 0.2681 ns, worst load 11.8 fF |
@@ -78,7 +75,7 @@ whole sign-off run of that run (`runs/signoff_route2.rst`, flow of c3a7810).
 | placed cells | about 50,000 (ceiling 100,000) | 35,672 without taps and fill (31,270 synthesized); estimate corrected in the design plan | 35,672 |
 | `DESC_ENTRIES` | 48 to 80 | 80 (`place1` count) | |
 | die area (outline at RTL freeze) | at most 44,700 um2 | 44,673 um2 (266.0 x 167.9 um) | frozen |
-| BUFx12f in the `core_clk` root delay chain | none | 8 (`route8`); 4 with stronger gates and a clustered gate tree (`cts4`, clock-tree stage only) | frozen |
+| BUFx12f in the `core_clk` root delay chain | none | 8 (`route9`); 4 with stronger gates and a clustered gate tree (`cts4`, clock-tree stage only) | frozen |
 
 The IR check counts each macro at its Liberty power plus the limits'
 `power.macro_mw`, so a lane buffer counts 7.1 mW where the specification gives
@@ -86,26 +83,31 @@ The IR check counts each macro at its Liberty power plus the limits'
 
 ### Run time of `make signoff`
 
-One `make signoff` must fit about four hours. Measured on run `route8`
-(twelve threads; stages up to the route from the first invocation at
-2b4c85b, from the repair stage on from the second at 72878f3; a CI dry run
-at the lowest priority and a release run at four jobs shared the machine
-for part of it, as the notes say):
+One `make signoff` must fit about four hours. Measured on run `route9`,
+one uninterrupted `make signoff NUM_CORES=12` from an empty `build/` at
+c849bdb (22:28 to 02:28, peak resident 26.5 GB). The machine was shared: a
+bench and formal job of up to three threads from 22:30 to 23:00,
+one-thread timing probes at 22:45 and 00:55, the pictures at two threads
+at 01:00, a release run of the base at four jobs from 00:51 to 01:41, a release run of
+the ECO revision at six jobs from 01:50 to 02:26 and a CI dry run at the
+lowest priority from 01:42 to 02:14. The two sign-off runs and the ECO
+round each took 4 to 8 minutes longer than in `route8`, whose stages add
+up to 3 h 37 min with less sharing.
 
-| stage | time |
-|---|---|
-| synthesis, floorplan, placement | 19 min |
-| clock tree | 6 min |
-| global route | 5 min |
-| detailed route (six passes) and fill | 37 min |
-| repair stage (incremental route 29 min) | 33 min |
-| final stage and GDS | 7 min |
-| sign-off run of the base | 17 min |
-| own checks and views of the base | 13 min |
-| ECO round (its route 28 min), final stage, ECO check | 46 min |
-| sign-off run of the ECO revision (beside a release run) | 22 min |
-| views of the ECO revision | 7 min |
-| total | 3 h 37 min |
+| stage | `route9` | `route8` |
+|---|---|---|
+| synthesis, floorplan, placement | 20 min | 19 min |
+| clock tree | 8 min | 6 min |
+| global route | 6 min | 5 min |
+| detailed route (six passes) and fill | 41 min | 37 min |
+| repair stage (incremental route 27 and 29 min) | 36 min | 33 min |
+| final stage and GDS | 8 min | 7 min |
+| sign-off run of the base | 21 min | 17 min |
+| own checks and views of the base | 15 min | 13 min |
+| ECO round (its route 30 and 28 min), final stage, ECO checks | 54 min | 46 min |
+| sign-off run of the ECO revision | 27 min | 22 min |
+| views of the ECO revision | 5 min | 7 min |
+| total | 4 h 00 min | 3 h 37 min |
 
 Run `route6` (the flow before 6ff4d5f, with the clock tree's double-spacing
 rule) took 4 h 47 min in detailed routing alone and about 8 h 10 min in all.
@@ -122,14 +124,18 @@ Closed:
   on the synthesized and final netlists; mutants above both bars.
 - Constraints for `func` and `shift`; the flow from synthesis to GDS with the
   project's floorplan, PDN, pin, scan, clock-tree and routing hooks.
-- Sign-off of the 980 ps base on the current flow: SIGNOFF PASS on `route8
-  repaired 2`, with every own check of `make signoff` passing on it
-  (earlier also on `route6 repaired 4`, flow of 025d657).
+- Sign-off of the 980 ps base from one uninterrupted `make signoff` from an
+  empty `build/`: SIGNOFF PASS on `route9` (c849bdb), with every own check
+  of `make signoff` passing on it (earlier also on `route8 repaired 2` from
+  two invocations, and on `route6 repaired 4`, flow of 025d657).
+- Release 1.0: `signoff run --release` passes for both configurations on
+  the databases of `route9` (see "Release").
 - The 943 ps revision: one ECO round on that base, met on extracted wires by
   threshold and size alone, within every allowance (`make check-eco`),
   routed to zero router markers, SIGNOFF PASS for `fdm_eco` (`runs/eco.rst`).
-- Run time: `make signoff` takes 3 h 37 min at twelve threads, within the
-  four hours that a release run needs. Taking the clock tree's
+- Run time: one `make signoff` took 4 h 00 min at twelve threads on a
+  shared machine (`route9`; 3 h 37 min summed for `route8`), about the four
+  hours that a release run needs. Taking the clock tree's
   double-spacing rule off (6ff4d5f) cut detailed routing from 4 h 47 min
   (`route6`) to 35 to 51 min (`route7`, `route8`).
 - The power grid: the lane-buffer grid and the M8 and M9 straps hold the
@@ -157,23 +163,17 @@ Closed:
 
 Open:
 
-- One uninterrupted `make signoff` of the current commit. Run `route8` came
-  from two invocations in one session: the first, from an empty `build/` at
-  2b4c85b, built every stage to GDS and failed setup by 32.3 ps at one
-  endpoint through its new slew repair's buffer; the second, at 72878f3,
-  resumed at the repair stage, since every earlier stage's input hash was
-  unchanged, and passed every step. The flow has not changed since 72878f3.
-- Release 1.0: `signoff run --release` passes for both configurations
-  (see "Release"), and waits for one uninterrupted `make signoff` to repeat
-  the build before it is declared.
 - The repair stage takes out the wires of every net of a cell whose pins
   changed nets, so a slew split of 84 loads reroutes 412 nets where about
   90 changed; more routing than the change needs, left as it is.
-- The flow's stock final report (`6_finish.rpt`) of `route8` reads hold
-  -0.92 ps at its fast corner on an SRAM write-data pin of the shared
-  buffer, where the repair stage's timing reads +3.0 ps and sign-off +3.0 ps
-  at FF. The likely cause is the stock report's single SPEF read with
-  several corners loaded, a trap the tool notes describe; not traced.
+- The flow's stock final report (`6_finish.rpt`) reads hold -0.92 ps at
+  its fast corner (24 endpoints), where the repair stage and sign-off read
+  +3.0 ps at FF. Traced on `route9` (`runs/route9.rst`): the stock report
+  reads the final SPEF once with two corners loaded, and a probe that does
+  the same reads -0.92 ps, while one read per corner gives +2.96 ps. The
+  stock report is left as the flow writes it and is not used for hold. Its
+  slow-corner setup (8.79 ps, against sign-off's +17.4 ps) differs too, and
+  that was not traced.
 - The clock tree's 190 ps delay chain at the `core_clk` root. The tree
   builder pads the ungated registers to the slowest gated group, the shared
   buffer's 256-register gates (`runs/cts4.rst`). Stronger gates and a
@@ -210,18 +210,23 @@ Open:
 
 ## Release
 
+**Release 1.0** is the block as built by run `route9`: one uninterrupted
+`make signoff` from an empty `build/` at c849bdb, with both revisions
+signed off, and the two release runs below, made from the project's
+checkout at 2a1a1c5 (with this README's and the run records' edits not yet
+committed) and `build/` linked to that run's folder. 2a1a1c5
+adds to c849bdb only the framer's last-part proof, its make target and
+CI steps, and README text; no stage input changes (the stage hashes of
+synthesis to the final stage are the same), so `make signoff` at either
+commit builds the same databases.
+
 | configuration | `signoff run --release` | verdict |
 |---|---|---|
-| `signoff/fdm.toml` (980 ps base) | run on the databases of `route8 repaired 2`, four jobs, from the project's checkout at 55e8f96 | **SIGNOFF PASS** (29 passed, lock and record compared) |
-| `signoff/fdm_eco.toml` (943 ps revision) | run on the ECO round of that base, eight jobs, from the project's checkout with the files of a4bcac9 | **SIGNOFF PASS** (30 passed, lock, frozen and record compared) |
+| `signoff/fdm.toml` (980 ps base) | on the databases of `route9`, four jobs, 50 min beside the ECO round | **SIGNOFF PASS** (29 passed, lock and record compared, record 21 of 21) |
+| `signoff/fdm_eco.toml` (943 ps revision) | on the ECO round of that base, six jobs, 36 min | **SIGNOFF PASS** (30 passed, lock, frozen and record compared, record 21 of 21) |
 
-Both release runs read the databases that `make signoff` built at 72878f3;
-the flow, RTL, constraints and sign-off configurations are the same at
-55e8f96 and a4bcac9, which add records only. Release 1.0 is not declared:
-its `make signoff` came from two invocations (the second resumed at the
-repair stage, `runs/route8.rst`), and one uninterrupted `make signoff`
-from an empty `build/`, about 3 h 40 min at twelve threads, is to repeat it
-first. Both revisions are signed off.
+The same two release runs had passed on the databases of `route8` (from
+two `make signoff` invocations, at 55e8f96 and with the files of a4bcac9).
 
 ## Tools
 
@@ -250,7 +255,10 @@ lowest priority beside a detailed route at fourteen threads), 51
 minutes (6ff4d5f, at lower priority beside two sign-off runs and a repair
 stage at fourteen threads), 26 minutes (2b4c85b, at the lowest priority
 beside a `make signoff` at twelve threads), 28 minutes (12fe634, alone on
-the machine), each with 14 of 14 passed. Its time is bounded by the flow through placement
+the machine), each with 14 of 14 passed, and 32 minutes (2a1a1c5, which
+added the framer proof's two steps, at the lowest priority beside a `make
+signoff` and two release runs) with 16 of 16 passed. Its time is bounded by
+the flow through placement
 (synthesis and placement, about 20 minutes at eight threads), beside which the
 function sign-off runs (mutants 4 minutes, coverage and bench under 2); the
 early sign-off and the own checks add 4 minutes. Each of these is a check CI
@@ -262,9 +270,9 @@ check: bump array, floorplan, SLVT share of each database, reset simulation,
 scan shift on each final database, clock report, ECO rounds and allowance
 check, and the views of both revisions. Each step runs; the target fails if
 any failed and lists each step's result in `build/signoff/steps.txt`. It is
-not run in CI. Run `route8` is its latest: two invocations in one session
-(the first from an empty `build/`), 3 h 37 min at twelve threads, every
-step passed in the second.
+not run in CI. Run `route9` is its latest: one uninterrupted invocation
+from an empty `build/` at c849bdb, 4 h 00 min at twelve threads (3 h 37
+min summed for `route8`), every step passed.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (hold and setup repaired on the extracted wires of the routed
@@ -290,4 +298,4 @@ thread count.
 | `signoff/` | sign-off configuration, the specification's limits, the generated bump feed points and the pending list |
 | `doc/` | interface specification, design plan, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/`, `tests/` | CI script, stage hashing, the own checks and the bad inputs they must reject |
+| `scripts/`, `tests/` | CI script, stage hashing, the own checks, the framer's last-part proof (`tests/formal/`) and the bad inputs they must reject |
