@@ -109,7 +109,9 @@ design plan, section "Verification".
        and M9 straps.
      - static IR drop: 5.84% on VDD and 4.95% on VSS in run ``route2``; with the
        lane-buffer grid and the wider M8 and M9 straps, 1.78% and 2.14% on the
-       routed database of run ``route6`` (sign-off, flow of 73f4892), closed
+       routed database of run ``route6`` (sign-off, flow of 73f4892), closed;
+       the same on run ``route9``, the one ``make signoff`` of c849bdb that
+       release 1.0 comes from
    * - R11
      - A pipeline that carries 0.985 beats per cycle still delivers everything
        a PHY offers at 98%, so delivered over offered cannot show one beat per
