@@ -85,9 +85,21 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 
+# The tree of release 1.1 (run cts5). The gates are a size and a threshold
+# faster, in clusters of eight within 100 um; leaf clusters of up to 32
+# registers within 50 um; each clock port drives a BUFx16f at its pin; and
+# each gate drives its branch itself (cts_finish.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                  -sink_clustering_size 32 -sink_clustering_max_diameter 50 \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 100
+export FDM_GATE_MASTER       = ICGx4_ASAP7_75t_L
+export FDM_CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
+export FDM_GATE_DIRECT       = 1
+export FDM_GATE_DIRECT_LOADS = 4
+
 export FDM_LEAF_SLEW_LIMIT   = 45
 export FDM_SKEW_TOLERANCE    = 9
-export FDM_SKEW_BUFFER       = BUFx4_ASAP7_75t_L
+export FDM_SKEW_BUFFER       = BUFx2_ASAP7_75t_L
 export FDM_SRAM_CLOCK_LEAD   = 70
 export FDM_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export FDM_HOLD_CELLS        = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R

@@ -61,6 +61,46 @@ proc add_clock_buffer {load master name x y} {
   return [$inst findITerm A]
 }
 
+# GATES AS BRANCH BUFFERS
+# The tree builder puts a buffer of its own right behind every clock gate, so
+# a gated register passes one cell more than an ungated one, and the latency
+# balancer then delays the whole ungated tree by a chain at its root. With
+# FDM_GATE_DIRECT = 1, a gate whose output drives only that buffer, with at
+# most FDM_GATE_DIRECT_LOADS loads behind it, drives those loads itself and
+# the buffer goes.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+if {[info exists ::env(FDM_GATE_DIRECT)] && $::env(FDM_GATE_DIRECT)} {
+  set removed_below 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    set loads [input_loads $out]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set below [[$buffer findITerm Y] getNet]
+    set moved [input_loads $below]
+    if {[llength $moved] > $::env(FDM_GATE_DIRECT_LOADS)} continue
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $below
+    incr removed_below
+  }
+  estimate_parasitics -placement
+  puts "Gates as branch buffers: $removed_below buffers behind clock gates removed"
+}
+
 # LONG LEAF NETS
 # A few leaf nets of the tree builder carry 150 um of resistive wire, and the
 # registers at their far end see about 80 ps of clock slew at the typical
@@ -113,6 +153,57 @@ for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   puts "Long leaf nets: $count split"
   if {$count == 0} break
+}
+
+# ROOT DELAY CHAIN
+# The latency balancer of the tree builder pads the ungated tree with a chain
+# of delay buffers at its root until it meets the slowest gated group as the
+# tree builder saw it. Once the gates drive their branches themselves, that
+# chain is longer than it needs to be. With FDM_GATE_DIRECT = 1, chain buffers
+# next to the register tree's root go, one at a time, while the ungated
+# registers stay no earlier than the latest gated group less
+# FDM_SKEW_TOLERANCE.
+proc group_means {clock} {
+  set groups [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set gate [clock_gate_of $iterm]
+    dict lappend groups [expr {$gate eq "" ? "" : [$gate getName]}] $pin
+  }
+  set latest 0.0
+  dict for {gate pins} $groups {
+    if {$gate ne ""} { set latest [expr {max($latest, [mean_arrival $pins])}] }
+  }
+  return [list [mean_arrival [dict get $groups ""]] $latest]
+}
+
+if {[info exists ::env(FDM_GATE_DIRECT)] && $::env(FDM_GATE_DIRECT)} {
+  foreach clock {core_clk rx_clk} {
+    set root [$block findInst clkbuf_regs_0_$clock]
+    if {$root eq "NULL"} continue
+    set trimmed 0
+    while 1 {
+      lassign [group_means $clock] ungated_mean latest
+      set net [[cell_input $root] getNet]
+      set driver [net_driver $net]
+      if {$driver eq ""} break
+      set chain [$driver getInst]
+      if {![string match delaybuf_* [$chain getName]] || [llength [input_loads $net]] != 1} break
+      set step [expr {[arrival [sta_pin [$chain findITerm Y]]] - [arrival [sta_pin [$chain findITerm A]]]}]
+      if {$ungated_mean - $step < $latest - $::env(FDM_SKEW_TOLERANCE)} break
+      set upstream [[cell_input $chain] getNet]
+      [cell_input $root] disconnect
+      [cell_input $root] connect $upstream
+      odb::dbInst_destroy $chain
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      incr trimmed
+    }
+    lassign [group_means $clock] ungated_mean latest
+    puts [format "Root delay chain: %s %d buffers removed, ungated registers at %.1f ps, latest gated group at %.1f ps" \
+      $clock $trimmed $ungated_mean $latest]
+  }
 }
 
 # SINK GROUPS

@@ -14,7 +14,9 @@ check-eco:
 
 # CLOCK REPORT
 # Insertion delay and skew of each clock at SS and at FF, one corner loaded
-# in each session. ORFS gives the corner's Liberty and extraction rules.
+# in each session. ORFS gives the corner's Liberty and extraction rules. The
+# tree's structure does not change with the corner, so the SS run alone
+# writes it, below the latency table.
 CLOCK_ODB ?= $(OUT)/routed.odb
 CLOCK_SDC ?= constraints/fdm.sdc
 CLOCK_DIR  = $(WORK)/clock_report
@@ -26,8 +28,9 @@ clock-report:
 	rm -rf $(CLOCK_DIR) $(WORK)/clock_report.txt
 	CLOCK_CORNER=SS $(CLOCK_RUN) CORNER=WC RUN_LOG_NAME_STEM=clock_report_ss
 	CLOCK_CORNER=FF $(CLOCK_RUN) CORNER=BC RUN_LOG_NAME_STEM=clock_report_ff
+	@test -s $(CLOCK_DIR)/structure.txt || { echo "CLOCK REPORT FAILED: no tree structure from the SS run"; exit 1; }
 	@{ printf '%-9s %-6s %6s %8s %8s %8s %8s\n' clock corner sinks 'min ps' 'mean ps' 'max ps' 'skew ps'; \
-	   cat $(CLOCK_DIR)/SS.txt $(CLOCK_DIR)/FF.txt; } > $(WORK)/clock_report.txt
+	   cat $(CLOCK_DIR)/SS.txt $(CLOCK_DIR)/FF.txt && echo && cat $(CLOCK_DIR)/structure.txt; } > $(WORK)/clock_report.txt
 	@cat $(WORK)/clock_report.txt
 
 # HAND-OFF VIEWS

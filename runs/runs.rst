@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow. Timing is at the slow corner at 980 ps, from
 the flow's own report at the stage reached (ideal clocks before the clock
 tree). Area is the standard-cell area. A record of each run that decided
-something is beside this file.
+something is beside this file, with the run time of ``make signoff``
+(``runtime.rst``) and the CI dry runs (``ci_runs.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +248,33 @@ something is beside this file.
      - 
      - 
      - ``drt1.rst``
+
+What the runs decided
+---------------------
+
+- ``route2`` to ``route4``: the slow detailed routing of ``route2`` was
+  traced by place, cell master and grid (``route3.rst``). Hold cells on scan
+  paths went from 3,600 to 1,353 hold buffers after the tree, and the
+  crowded masters are padded (``route4.rst``).
+- ``route6``: with the clock tree's double-spacing rule on the clock nets,
+  detailed routing took 4 h 47 min. Taking the rule off at the clock tree
+  (6ff4d5f) cut it to 51 min in ``route7`` and 35 min in ``route8``, and
+  since then the repair stage's incremental route converges to zero router
+  markers (``route7.rst``, ``route8.rst``).
+- ``route6 repaired 4``: repair_timing had taken ``phy_lane_start[7]`` for
+  repaired on an estimated port net. The repair stage now gives each hold
+  miss from an input port a delay cell of its own before repair_timing
+  (025d657), and hold is met at every corner in both revisions
+  (``route6.rst``). This was the first SIGNOFF PASS of the base.
+- ``route7``: sign-off failed on slew alone, at 8 pins at FF. The repair
+  stage now splits any net with a load within 10% of the slew limit on the
+  extracted wires into 12 um bins, each behind its own buffer (2b4c85b,
+  72878f3). The worst pin then reads 0.2677 ns against 0.32 ns, an ICG's
+  ``scan_en`` pin, 16% under the limit (``route8.rst``).
+- ``route8 repaired 2``: both revisions signed off from the current flow,
+  but from two ``make signoff`` invocations. The release runs passed on its
+  databases too (at 55e8f96, and with the files of a4bcac9 for the ECO
+  revision).
+- ``route9``: one uninterrupted ``make signoff`` of c849bdb built the same
+  databases as ``route8 repaired 2`` and signed off both revisions. Release
+  1.0 is declared on its databases (``route9.rst``, ``eco.rst``).

@@ -33,7 +33,7 @@ rejects() {
 # FUNCTION AND FLOW SIDE BY SIDE
 step function signoff run signoff/fdm.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function &
 function_job=$!
-step flow make ci-flow NUM_CORES=8
+step flow make ci-flow NUM_CORES=14 SKIP_REPORT_METRICS=1
 wait $function_job || true
 # the function step ran in a subshell, so count its verdict from its log
 if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$LOGS/function.log" || ! grep -q "^SIGNOFF" "$LOGS/function.log"; then

@@ -9,6 +9,26 @@ synth = "build/fdm/synth.v"
 odb = "build/fdm/final.odb"
 gds = "build/fdm/final.gds"
 
+# CLOCK NETWORK
+# No figure of the core_clk network may be worse than release 1.0's (run
+# route9): mean insertion delay 397.3 ps and skew 48.6 ps at SS, clock
+# network power 6.84 mW and block power 120.2 mW in the workload.
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.3973
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0486
+
+[[goal]]
+figure = "clock_power_mw"
+max = 6.84
+
+[[goal]]
+figure = "power_mw"
+max = 120.2
+
 # MODES
 [[mode]]
 name = "func"

@@ -29,15 +29,18 @@ vars = { SIGNOFF_MODE = "shift" }
 figure = "period_ns"
 max = 0.943
 
-# 3% and 5% of the 38,333 cells of the base database, taps, fill and decaps
-# left out as signoff counts them
+# 3% and 5% of the release 1.1 base, counted as sign-off counts (taps, fill
+# and decaps left out). The base is built in the same run as this revision,
+# so the count is taken from below: run cts5's global-route database of the
+# 1.1 tree holds 34,567 such cells, the repair stage of route9 added 29, and
+# the goals are set on 34,500. make check-eco counts the actual base.
 [[goal]]
 figure = "cells_added"
-max = 1149
+max = 1035
 
 [[goal]]
 figure = "cells_moved"
-max = 1916
+max = 1725
 
 # POWER
 # The workload runs core_clk at the revision's 943 ps, and so axi_clk at

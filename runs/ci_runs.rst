@@ -1,0 +1,65 @@
+CI dry runs
+===========
+
+Before a change lands, ``make ci`` is run on a clean clone of its commit to
+see that it passes and how long it takes. The machine is often busy with a
+flow run at the same time, so the dry runs below say what shared it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - steps
+     - what else ran on the machine
+   * - 6b21946
+     - 24 min
+     - 14 of 14 passed
+     - a detailed route at eight threads
+   * - c9236d0
+     - 22 min
+     - 14 of 14 passed
+     - a six-thread job
+   * - 88e5f0d
+     - 43 min
+     - 14 of 14 passed
+     - a detailed route at fourteen threads, CI at the lowest priority
+   * - e318970
+     - 42 min
+     - 14 of 14 passed
+     - not recorded
+   * - 6ff4d5f
+     - 51 min
+     - 14 of 14 passed
+     - two sign-off runs and a repair stage at fourteen threads, CI at lower
+       priority
+   * - 2b4c85b
+     - 30 min
+     - 14 of 14 passed
+     - the first ``make signoff`` of ``route8`` at twelve threads, CI at the
+       lowest priority
+   * - 12fe634
+     - 28 min
+     - 14 of 14 passed
+     - nothing
+   * - 2a1a1c5
+     - 32 min
+     - 16 of 16 passed (the framer proof added two steps)
+     - the ``make signoff`` of ``route9`` and the ECO revision's release run,
+       CI at the lowest priority
+
+The times of 88e5f0d to 2a1a1c5 were read again from the clean clones'
+logs and build folders (first and last file written). That of 2b4c85b is
+30 min (16:57 to 17:27), not the 26 min that was first noted for it. The
+clones of 6b21946 and c9236d0 were not kept, so their times are as noted
+at the time.
+
+What bounds the time
+--------------------
+
+The time is bounded by the flow through placement. In the dry run of 12fe634,
+alone on the machine, synthesis to placement at eight threads took 22 min,
+and the function sign-off ran beside it and ended after 5 min (bench 110 s,
+coverage 117 s, mutants 299 s from its start). The early sign-off and the own
+checks then took 6 min. Each of these is a check that CI must keep, so
+nothing was cut.

@@ -1,0 +1,138 @@
+The core_clk tree before and after release 1.1
+===============================================
+
+``core_clk`` clocks 6,896 registers behind one root, 99 clock gates and 13
+SRAM clock pins. This record compares the structure of its routed tree
+between releases. The 1.0 figures are from release 1.0's final database of
+run ``route9`` (``fdm/final.odb`` of that build), read by
+``make clock-report`` with commit 561685f's scripts as changed here:
+
+::
+
+   make clock-report BUILD=<own folder> CLOCK_ODB=<route9 build>/fdm/final.odb NUM_CORES=1
+
+The report took 2 min 29 s at one thread. Its latency table reads exactly
+as the one that ``route9``'s own ``make signoff`` wrote.
+
+How the tree is read
+--------------------
+
+The report now follows each clock from its port through buffers, inverters
+and clock gates down to the register and SRAM clock pins, in the database
+alone, and writes the result once, from the SS run, below the latency
+table. The rules are these:
+
+- A tree cell is a buffer, inverter or clock gate with at least one
+  register or SRAM clock pin below it. The tree builder's dummy loads
+  (``clkload*``, 341 on ``core_clk``) have none and are listed apart.
+- A group is the ungated registers, the registers of one clock gate or the
+  SRAM pins. Gates of fewer than 64 registers whose names differ only in
+  their indices share one line, with ranges, so the 79 descriptor-queue
+  gates read as one line.
+- Levels are the cells from the port to a clock pin, the clock gate
+  included.
+- The root chain is the run of buffers from the port whose output has
+  exactly one load leading to registers. SRAM branches hung on the chain do
+  not break it.
+- Hold buffers are the instances named ``hold<n>`` (hold repair of
+  ``repair_timing``) and ``hold_leftover_<n>`` (the repair stage's delay
+  cells at ports). The report also counts HB* cells outside that rule and
+  hold buffers on a clock tree, both 0 in 1.0.
+- The walk fails the report on a clock net that drives anything other
+  than a tree cell, a register or an SRAM, and when it reaches another
+  number of registers than the latency table counts.
+
+Figures
+-------
+
+Latency is at the register clock pins on extracted wires (mean of early and
+late arrival, SRAMs left out). Every other row holds at any corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` figure
+     - 1.0 (``route9``)
+   * - insertion delay at SS, min / mean / max (ps)
+     - 374.8 / 397.3 / 423.5
+   * - skew at SS (ps)
+     - 48.6
+   * - insertion delay at FF, min / mean / max (ps)
+     - 209.6 / 227.6 / 256.9
+   * - skew at FF (ps)
+     - 47.3
+   * - tree cells by master
+     - 847: BUFx12f_L 660, BUFx4_L 61, BUFx8_L 26, BUFx16f_SL 1, ICGx1_R 99
+   * - delay buffers of the tree builder (``delaybuf_*``)
+     - 35 (41 in the database, 6 on ``rx_clk``)
+   * - balance buffers (``clkbuf_skew_*``)
+     - 61 (62 in the database, 1 on ``rx_clk``)
+   * - leaf-net split buffers (``clkbuf_split_*``)
+     - 1
+   * - SRAM clock buffers (``clkbuf_sram_*``)
+     - 26, a tap and a pin buffer for each of 13 pins
+   * - root chain to the ungated registers
+     - 9 BUFx12f: ``delaybuf_27_core_clk`` to ``delaybuf_34_core_clk`` and
+       ``clkbuf_regs_0_core_clk``
+   * - root chain to the gated registers
+     - none (``clkbuf_0_core_clk`` branches at once)
+   * - levels to the ungated registers
+     - 14
+   * - levels to the 256-register gates (shared buffer 8, crossbar 2)
+     - 9 to 11
+   * - levels to the 248-register window gates (2)
+     - 10 to 12
+   * - levels to the 64-register window quarter gates (8)
+     - 11 to 12
+   * - levels to the 27-register descriptor-queue gates (79)
+     - 12 to 15
+   * - levels to the SRAM clock pins (13)
+     - 9 to 12
+   * - hold buffers
+     - 1,455: HB4xp67_R 1,372, BUFx2_R 78, HB1xp67_R 5
+   * - clock pins per tree cell
+     - 8.2 (6,909 pins, 847 cells)
+
+The root chain is the one that run ``cts4`` traced: eight BUFx12f from the
+balancer, then the register tree's root buffer, which drives only the next
+BUFx12f besides four SRAM taps. Delay buffers also sit below the root on
+the gated side. A path to a gate of 64 or more registers passes up to 4 of
+them, a descriptor-queue path 5 to 8.
+
+Every tree cell drives a net of the CLOCK type, and an independent count of
+the cells that drive such nets in the database gives the same masters and
+totals on the three clocks (1,065 cells: 845 BUFx12f_L, 115 ICGx1_R, 62
+BUFx4_L, 42 BUFx8_L, 1 BUFx16f_SL). A one-line query of the database gives
+41 instances named ``delaybuf_*``.
+
+Excerpt
+-------
+
+The ``core_clk`` part of the new section, with three of the 20 lines of
+large gates kept and the load cells left out:
+
+::
+
+   core_clk: 6909 clock pins (6896 registers, 13 SRAM), 847 tree cells, 8.2 clock pins per cell
+     cells by master: BUFx12f_L 660, BUFx16f_SL 1, BUFx4_L 61, BUFx8_L 26, ICGx1_R 99
+     named buffers: delaybuf_* 35 (41 in the database), clkbuf_skew_* 61 (62 in the database), clkbuf_split_* 1 (1 in the database), clkbuf_sram_* 26 (42 in the database)
+     group                                                              gates registers levels chain delaybuf  skew  cells on the way
+     ungated                                                                -      1195     14     9        8     0  BUFx12f_L 14
+     u_back_end.u_shared_buffer.u_gate_read_b_odd.u_icg                     1       256      9     0        0     1  BUFx12f_L 6, BUFx16f_SL 1, BUFx4_L 1, ICGx1_R 1
+     u_front_end_core.u_crossbar_even.u_payload_gate.u_icg                  1       256     11     0        2     2  BUFx12f_L 8, BUFx4_L 2, ICGx1_R 1
+     u_front_end_core.u_window_even.gen_quarter[1].u_newer_gate.u_icg       1        64     11     0        4     1  BUFx12f_L 9, BUFx4_L 1, ICGx1_R 1
+     u_back_end.u_descriptor_queue.gen_entry[*].u_gate.u_icg               79        27  12-15     0      5-8   0-1  BUFx12f_L 10-13, BUFx16f_SL 0-1, BUFx4_L 0-1, ICGx1_R 1
+     SRAM clock pins                                                        -        13   9-12     -      6-8   0-2  BUFx12f_L 6-10, BUFx4_L 0-2, BUFx8_L 2
+
+   hold buffers, instances hold<n> and hold_leftover_<n>: 1455 (BUFx2_R 78, HB1xp67_R 5, HB4xp67_R 1372)
+     on a clock tree: 0, other HB* cells: 0
+
+Not checked
+-----------
+
+The walk's failure on a clock net that drives a data pin was seen once, on
+a copy of the database edited in memory (a hold buffer moved onto
+``core_clk_regs``). The check for a missing structure file in
+``make clock-report`` was not made to fail. The report was run on this one
+database only, not on a database of the clock-tree or route stage, and not
+inside a whole ``make signoff``.

@@ -1,0 +1,67 @@
+Run time of make signoff
+========================
+
+One ``make signoff`` must fit about four hours. It was measured on run
+``route9``, one uninterrupted ``make signoff NUM_CORES=12`` from an empty
+``build/`` at c849bdb, from 22:28 to 02:28. ``/usr/bin/time`` read 4:00:10
+elapsed and a peak resident set of 26,477,660 kB (25.3 GiB).
+
+The machine was shared. Beside the run there were a bench and formal job of
+up to three threads from 22:30 to 23:00, one-thread timing probes at 22:45
+and 00:55, the pictures at two threads at 01:00, a release run of the base at
+four jobs from 00:51 to 01:41, a release run of the ECO revision at six jobs
+from 01:50 to 02:26 and a CI dry run at the lowest priority from 01:42 to
+02:14. The two sign-off runs and the ECO round each took 4 to 8 minutes
+longer than in ``route8``, whose stages add up to 3 h 37 min with less
+sharing (``route8`` ran in two invocations, so its time is a sum).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``route9``
+     - ``route8``
+   * - synthesis, floorplan, placement
+     - 20 min
+     - 19 min
+   * - clock tree
+     - 8 min
+     - 6 min
+   * - global route
+     - 6 min
+     - 5 min
+   * - detailed route (six passes) and fill
+     - 41 min
+     - 37 min
+   * - repair stage (incremental route 27 and 29 min)
+     - 36 min
+     - 33 min
+   * - final stage and GDS
+     - 8 min
+     - 7 min
+   * - sign-off run of the base
+     - 21 min
+     - 17 min
+   * - own checks and views of the base
+     - 15 min
+     - 13 min
+   * - ECO round (its route 30 and 28 min), final stage, ECO checks
+     - 54 min
+     - 46 min
+   * - sign-off run of the ECO revision
+     - 27 min
+     - 22 min
+   * - views of the ECO revision
+     - 5 min
+     - 7 min
+   * - total
+     - 4 h 00 min
+     - 3 h 37 min
+
+The stage times of ``route9`` and its log lines are in ``route9.rst``, those
+of ``route8`` in ``route8.rst``.
+
+Run ``route6`` (the flow before 6ff4d5f, with the clock tree's double-spacing
+rule) took 4 h 47 min in detailed routing alone and about 8 h 10 min in all.
+Taking that rule off the clock nets brought detailed routing down to 51 min
+in ``route7``, 35 min in ``route8`` and 38 min in ``route9`` (``runs.rst``).
