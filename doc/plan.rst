@@ -118,6 +118,27 @@ Clocks, resets and crossings
 own port, so the AXI ports are timed on the clock that launches and captures
 them. We do not rely on its phase inside and treat it as asynchronous.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock enters through a BUFx16f placed at its pin, so the port's driver
+(the constraints model it as a BUFx2) sees one short wire and one input. The
+tree builder then builds a register tree and a tree of the clock gates from
+that buffer. Its leaf clusters hold up to 32 registers within 50 um behind a
+BUFx12f, and the 115 gates are ICGx4 (LVT), clustered eight within 100 um. A
+gate drives its own branch: the buffer that the tree builder puts behind each
+gate is removed wherever it drives four loads or fewer, so a gated register
+passes about as many cells as an ungated one. The clock-tree stage then pads
+early gate groups with BUFx2 to within 9 ps of the ungated registers, hangs
+each SRAM clock pin on a tap 70 ps ahead of them and splits leaf nets whose
+registers see more than 45 ps of slew at SS.
+
+The RTL instantiates the x1 RVT gate, and the clock-tree stage swaps its
+master, so the synthesized netlist and the function sign-off are unchanged.
+The hold buffers that the tree calls for, the clock network's power and the
+insertion delay that the chip's clock plan takes all follow from this tree.
+Its design and the variants it was chosen from are in run ``cts5``.
+
 Every crossing is one of these:
 
 .. list-table::
@@ -379,11 +400,12 @@ ECO allowances
 The 943 ps revision may add 3% and move 5% of the base's instances, none by
 more than 10 um. Instances are counted as the sign-off command counts them:
 every cell with logic pins, tie cells included, and no taps, fill or decaps,
-which are inserted again around each edit. The base database of run
-``route2`` had 38,333 such cells, so at most 1,149 may be added and 1,916
-moved. ``make check-eco`` takes the count from the base database it is given,
-and the goals in the ECO configuration are set from the base that the ECO
-starts from.
+which are inserted again around each edit. ``make check-eco`` takes the count
+from the base database it is given. The goals in the ECO configuration are
+set from the base that the ECO starts from: release 1.1's base is built in
+the same run as its ECO revision, so they are set on 34,500 cells, below the
+34,567 that its tree's global-route database holds (run ``cts5``), at most
+1,035 added and 1,725 moved.
 
 RTL freeze
 ----------

@@ -47,6 +47,12 @@ flow run at the same time, so the dry runs below say what shared it.
      - 16 of 16 passed (the framer proof added two steps)
      - the ``make signoff`` of ``route9`` and the ECO revision's release run,
        CI at the lowest priority
+   * - fe8e393
+     - 17 min
+     - 16 of 16 passed
+     - the ``make signoff`` of ``route10`` at twelve threads, from its
+       placement to its detailed route, CI at priority 10; the flow placed at
+       fourteen threads without the metric reports
 
 The times of 88e5f0d to 2a1a1c5 were read again from the clean clones'
 logs and build folders (first and last file written). That of 2b4c85b is
@@ -57,9 +63,6 @@ at the time.
 What bounds the time
 --------------------
 
-The time is bounded by the flow through placement. In the dry run of 12fe634,
-alone on the machine, synthesis to placement at eight threads took 22 min,
-and the function sign-off ran beside it and ended after 5 min (bench 110 s,
-coverage 117 s, mutants 299 s from its start). The early sign-off and the own
-checks then took 6 min. Each of these is a check that CI must keep, so
-nothing was cut.
+The flow through placement bounds the time. The record ``ci_time.rst`` reads where
+it goes and why CI places at fourteen threads without the flow's metric
+reports since fe8e393.

@@ -394,10 +394,52 @@ What must be measured
   sign-off beside them, for the minute seen between ``ci5`` and
   ``route9``.
 
+Measured
+--------
+
+The line above is in the CI script since fe8e393. A dry run of fe8e393 on a
+clean clone (``.ci/run`` with an empty ``HOME``, priority 10) took 17 min
+(16:59.6) with 16 of 16 passed, beside the ``make signoff`` of ``route10`` at
+twelve threads, which ran placement, the clock tree, global route and the
+start of detailed route in that time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``ci5`` (8 threads, reports)
+     - fe8e393 (14 threads, no reports)
+   * - function sign-off, from the start
+     - 5:00
+     - 3:35
+   * - flow to the placed database
+     - 20:21
+     - 10:32
+   * - ``check-floorplan``
+     - 2:01
+     - 1:39
+   * - early sign-off
+     - 1:28
+     - 1:15
+   * - own checks
+     - 4:18
+     - 3:30
+   * - total
+     - 28:14
+     - 17:00
+
+Every flow log shows ``Using 14 thread(s)`` and none runs the metric
+reports. Global placement ended as in every earlier run (1,190 iterations,
+overflow 0.194, HPWL 368,092,095 before the resizer) and detailed placement
+at 375,178.1 um, equal to ``ci6`` at eight threads and to ``route9`` and
+``route10`` at twelve. The parts after the flow came out shorter than in
+``ci5``, with nothing changed in them, which shows how much the machine's load
+moves these figures.
+
 Not done
 --------
 
-No flow, sign-off or CI run was made, and the proposed line was not run.
+Before fe8e393 no flow, sign-off or CI run was made for this record.
 We checked only that ``SKIP_REPORT_METRICS=1`` and ``NUM_CORES=14``, given to
 make, reach OpenROAD through the same ``$(MAKE) -C`` call into the flow,
 using a stand-in makefile and a one-line probe through the flow's ``run``

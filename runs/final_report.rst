@@ -36,7 +36,7 @@ design exactly as the report does. Sign-off's figures are from
      - 2.96
 
 The probes ran on copies of ``6_final.odb``, ``6_final.sdc`` and
-``6_final.spef`` of the run (``/var/cache/lunenburg-fdm/h2/results``), with
+``6_final.spef`` of the run, with
 ``runs/route9_final_report_setup_probe.tcl`` at two threads. Each reading
 loads the slow and fast Liberty views as the flow does, unless the corner
 column says otherwise:
@@ -89,7 +89,8 @@ another, for example:
      run RUN_SCRIPT=$PWD/runs/route9_final_report_setup_probe.tcl RUN_LOG_NAME_STEM=probe_func_slow \
      PROBE_RESULTS=$H/results PROBE_OUT=$H/probe_func_slow PROBE_CONSTRAINTS=func PROBE_CORNERS=slow
 
-with ``H=/var/cache/lunenburg-fdm/h2``. A run took 0:55 to 2:10 and peaked
+with ``H`` a folder of its own holding copies of those three files in
+``results/``. A run took 0:55 to 2:10 and peaked
 at 1.0 to 1.8 GB. The paths of each reading are in ``$H/probe_<reading>/``.
 
 The ``func slow`` and ``func fast`` readings equal sign-off at SS and FF to

@@ -235,6 +235,18 @@ something is beside this file, with the run time of ``make signoff``
      - 35,672
      - 5,794.9 (cells, sign-off)
      - ``route9.rst``, ``eco.rst``
+   * - ``cts5``
+     - fe8e393's clock-tree hooks, clock-tree stage on copies of the
+       ``route9`` placement
+     - clock tree, 21 variants, two to global route (experiment)
+     - +9.4 chosen tree (after the tree), +9.7 after global route
+     - 0
+     - +1.4 at FF (after the tree), +5.1 after global route
+     - 0 (chosen tree)
+     - not routed
+     - 34,567 after global route
+     - 
+     - ``cts5.rst``
    * - ``drt1``
      - global-route database of ``route6`` (73f4892)
      - first 30% of the first router pass on copies with parts of the grid
