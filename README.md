@@ -6,7 +6,7 @@ links, frames 256B and 68B flits, packs them through a parity-split symbol cross
 flit's egress port in a 4,096-entry route table and holds it in a 128-flit shared buffer of four
 256x256 SRAMs. A descriptor queue feeds the switch core, which reads the flit back 1,024 bits at a
 time. Control is AXI4-Lite. It is one flat block with 13 SRAM macros, signed off at 1.02 GHz (980
-ps) and taken to 1.06 GHz (943 ps) by timing ECO. Release 1.0 signs off both.
+ps) and taken to 1.06 GHz (943 ps) by timing ECO. Release 1.1 (build commit fe8e393, run `route10`) signs off both; its records and the aims it missed are in `runs/route10.rst`. The targets table below is still release 1.0's.
 
 ![Routed layout of run route9](runs/route8_layout.png)
 
@@ -67,6 +67,17 @@ Open:
 - Flat timing across a hierarchy does not apply: the design is one flat level.
 
 ## Release
+
+### Release 1.1
+
+Release 1.1 is build commit fe8e393 as built by run `route10`, one `make signoff NUM_CORES=12` from an
+empty `build/` in 3 h 08 min with nothing else running, all 14 steps passed. Release commit 61fff8b adds
+only records; its seven stage hashes equal the run's stamps. `signoff run --release` from a clean clone of
+61fff8b on the run's databases: **SIGNOFF PASS** for `fdm` (28 passed) and `fdm_eco` (29 passed). `core_clk`
+at SS: mean insertion delay 303.4 ps (1.0: 397.3), skew 43.6 ps (48.6), 29.0 ps at FF (47.3), no root delay
+chain (8), 686 hold buffers (1,455), `clock_power_mw` 5.90 (6.84), `power_mw` 119.2 (120.2); hold at FF
++0.18 ps. Missed aims, one routed attempt: skew at SS at most 40 ps and clock power at most 5.8 mW.
+To rebuild: `git checkout fe8e393`, then `make signoff NUM_CORES=12`.
 
 ### Release 1.0
 
