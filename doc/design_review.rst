@@ -3,7 +3,8 @@ Design review
 
 The architecture was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan against the
-requirements, with nothing run, later raised R13 to R15. Each finding below
+requirements, with nothing run, later raised R13 to R15, and the clock-tree
+work of release 1.1 raised R16 to R18 from its runs. Each finding below
 comes with the case that showed it. The design plan carries every fix, and the last column names the test or
 run that holds it. Test names are the bench runs (``+test=NAME``) listed in the
 design plan, section "Verification".
@@ -159,3 +160,42 @@ design plan, section "Verification".
        at 20 ``axi_clk`` cycles after ``core_rst_n`` rises.
      - ``reset_core`` (writes and reads with the reset 1 to 12 ``axi_clk``
        cycles after the access is presented)
+   * - R16
+     - A ``core_clk`` tree balanced on placement estimates at SS, routed. Its
+       skew grows in routing (32.0 ps at the clock-tree stage, 43.6 ps routed
+       at SS in release 1.1; 39.9 and 48.6 ps in release 1.0), and hold is
+       thinnest at FF, where the spread of fast paths is least: +0.18 ps at
+       sign-off in release 1.1, against +3.0 ps in release 1.0.
+     - high
+     - The repair stage repairs hold on the extracted wires at every corner
+       before sign-off, and each release reads skew and hold at FF on its
+       routed database. The margin at FF is listed as a weakness of release
+       1.1; the growth of skew in routing is not yet traced to its nets.
+     - run ``route10`` (sign-off hold at FF, clock report at SS and FF),
+       run ``cts5`` (skew at the clock-tree stage)
+   * - R17
+     - The ECO allowances of 3% added and 5% moved cells, kept as fixed counts
+       from release 1.0's base (35,685 cells: 1,070 and 1,784) while release
+       1.1's smaller base has 34,581 cells. A round within the old counts could
+       exceed 3% of the new base.
+     - medium
+     - ``make check-eco`` counts the allowances from the base database that it
+       compares against, and the ECO configuration's goals (1,035 added, 1,725
+       moved) were set on 34,500 cells, under both allowances of the release
+       1.1 base.
+     - run ``route10`` (``make check-eco``: limits 1,037 and 1,729 from
+       34,581 base cells)
+   * - R18
+     - A tree whose clock power is cut by removing padding alone. In run
+       ``cts5`` at a fixed activity, the leaf clusters and the buffer masters
+       set the clock power: clusters of up to 32 registers within 50 um took
+       4.94 mW to 4.39 mW (W1 to X1), a mix of smaller leaf buffers raised it
+       to 5.85 mW (V5), and the balance pass padding in BUFx2 steps saved
+       0.12 mW (Y2 to Z1).
+     - medium
+     - The tree of release 1.1 takes its leaf clusters, gate master and pin
+       buffers from ``cts5``'s measurements, and pads with BUFx2. Its routed
+       ``clock_power_mw`` is 5.90 against release 1.0's 6.84, above the aim
+       of 5.8.
+     - run ``cts5`` (variants W1, X1, V5, Y2, Z1), run ``route10``
+       (``clock_power_mw``)

@@ -122,9 +122,91 @@ for 50 ps of hold.
 ``make clock-report`` gives the insertion delay (least, mean and largest
 latency at the register clock pins) and the skew of each clock at SS and FF
 from the routed database with extracted parasitics, written to
-``build/clock_report.txt``. The whole sign-off run of ``route2`` measured a
-clock skew of 57 ps and a port-register skew of 23 ps. Insertion delay for a
-signed-off database: not measured yet.
+``build/clock_report.txt``.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top budgets each clock's insertion delay into its own tree and its
+port timing. The figures below are the clock report's on the final database
+of the base revision, in ps: the least, mean and largest latency over the
+register clock pins (SRAMs left out), and their spread. Release 1.1 is run
+``route10``; release 1.0 is run ``route9``, whose ``axi_clk`` was not
+reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - release 1.1 min / mean / max
+     - 1.1 skew
+     - release 1.0 min / mean / max
+     - 1.0 skew
+   * - ``core_clk``
+     - SS
+     - 6,896
+     - 284.6 / 303.4 / 328.2
+     - 43.6
+     - 374.8 / 397.3 / 423.5
+     - 48.6
+   * - ``core_clk``
+     - FF
+     - 6,896
+     - 174.8 / 185.6 / 203.8
+     - 29.0
+     - 209.6 / 227.6 / 256.9
+     - 47.3
+   * - ``rx_clk``
+     - SS
+     - 1,301
+     - 205.3 / 210.7 / 226.2
+     - 20.9
+     - 195.6 / 206.8 / 225.0
+     - 29.5
+   * - ``rx_clk``
+     - FF
+     - 1,301
+     - 121.3 / 126.5 / 145.7
+     - 24.4
+     - 111.2 / 119.8 / 136.5
+     - 25.3
+   * - ``axi_clk``
+     - SS
+     - 98
+     - 84.1 / 86.6 / 89.1
+     - 5.0
+     - not reported
+     -
+   * - ``axi_clk``
+     - FF
+     - 98
+     - 49.8 / 52.3 / 54.8
+     - 4.9
+     - not reported
+     -
+
+The 943 ps revision keeps its base's tree in both releases. Its sign-off
+run reads the same ``core_clk`` mean latency and skew as the base's (release
+1.1: 303.4 and 43.6 ps at SS; release 1.0: skew 48.7 ps at SS), and the
+clock arrivals that sign-off records for each clock and corner equal the
+base's. At TT, sign-off's mean arrivals in release 1.1 are 228.0 ps on
+``core_clk``, 157.0 ps on ``rx_clk`` and 64.5 ps on ``axi_clk``.
+
+What changed from release 1.0, for a top:
+
+- ``core_clk`` arrives about 94 ps earlier at SS and 42 ps earlier at FF,
+  and its spread is smaller at both corners. The block's input and output
+  budgets count from the mean arrival (section "Port budgets"), so a top
+  that balanced its own registers to release 1.0's insertion delay must
+  balance again to the figures above.
+- ``rx_clk`` arrives 4 to 7 ps later with less spread; ``axi_clk`` was
+  first reported in release 1.1.
+- Each clock port now drives one BUFx16f placed at its pin, which takes
+  the wire to the tree's root. The port's load is that buffer's input.
+- Port-register skew, worst over every clock and corner, is 19.9 ps
+  (release 1.0: 19.8 ps), against the specification's 5% of the period.
 
 Resets
 ------

@@ -139,6 +139,12 @@ The hold buffers that the tree calls for, the clock network's power and the
 insertion delay that the chip's clock plan takes all follow from this tree.
 Its design and the variants it was chosen from are in run ``cts5``.
 
+Routed in release 1.1 (run ``route10``), the ``core_clk`` tree has a mean
+insertion delay of 303.4 ps at SS and 185.6 ps at FF, with 43.6 and 29.0 ps
+of skew, and calls for 686 hold buffers. The skew at SS is over the aim of
+40 ps, and the tree's share of the clock power (``clock_power_mw`` 5.90) is
+over the aim of 5.8 mW; both are open (``runs/clock_tree.rst``).
+
 Every crossing is one of these:
 
 .. list-table::

@@ -3,8 +3,11 @@ ECO rounds to 943 ps
 
 Each round runs the repair stage with ``eco/eco_round.tcl`` as its edit on
 the database of the round before, under ``eco/fdm_eco.sdc`` (``core_clk`` at
-943 ps). Two bases have been taken to 943 ps:
+943 ps). Three bases have been taken to 943 ps:
 
+- run ``route10``, one uninterrupted ``make signoff`` of fe8e393, the base
+  of release 1.1 with its new clock tree (``route10.rst``). Its round is in
+  the section "Round 1 on route10";
 - run ``route9``, one uninterrupted ``make signoff`` of c849bdb, and run
   ``route8`` after the second attempt of its repair stage (72878f3), which
   built the same base database; ``signoff run signoff/fdm.toml`` signs it
@@ -13,6 +16,41 @@ the database of the round before, under ``eco/fdm_eco.sdc`` (``core_clk`` at
 - run ``route6`` after the fourth attempt of its repair stage (025d657),
   signed off in ``signoff_route6.rst``; the table and the sections after it
   are that round.
+
+Round 1 on route10
+------------------
+
+``make eco`` in the ``make signoff`` of run ``route10`` (twelve threads,
+10:18 to 10:54 with the final stage and the ECO checks, nothing else
+running) on the base of release 1.1:
+
+::
+
+   Timing as routed, func mode (ps, core_clk at 943 ps)
+     slow        -29.5       -116.9       19.6          0.0
+   ECO: 0 cells added (round limit 1037), SLVT 6.1% of 34568 cells (limit 32%)
+   Changes: 0 cells added, 3 resized, 5 threshold swaps, 0 moved (largest 0.00 um )
+   Timing after repair, func mode (ps, core_clk at 943 ps)
+     slow          4.8          0.0       19.6          0.0
+     typ          93.4          0.0        7.5          0.0
+     fast        139.8          0.0        0.0          0.0
+
+The base of release 1.1 misses 943 ps by more than release 1.0's (-29.5
+against -15.5 ps), as its setup slack at 980 ps is smaller (+7.5 against
++17.4 ps at sign-off). Why the base has less setup slack with a shorter
+tree was not traced. Three resizes and five threshold swaps mend it, again
+without a buffer. Its incremental route took 16 minutes.
+
+``make check-eco`` counted 34,581 base cells: added 0, removed 0, resized
+8, moved 0, within the allowances counted from this base (1,037 added and
+1,729 moved at 3% and 5%). The ECO configuration's goals of 1,035 and 1,725
+were set on 34,500 cells before the run and lie under both. ``make
+check-slvt`` (6.1%) and ``make scan-shift`` passed on the ECO database.
+``signoff run signoff/fdm_eco.toml --record`` in the same run: SIGNOFF PASS
+(28 passed), setup +5.1 ps at SS, hold +0.18 ps at FF, IR 1.85% / 2.40%,
+120.9 mW, 31,170 stock deck markers. The sign-off report reads the same
+``core_clk`` latency and skew as the base's (303.4 and 43.6 ps at SS), so
+no cell that the round changed lies on the clock tree's timing.
 
 Round 1 on route9
 -----------------

@@ -247,6 +247,18 @@ something is beside this file, with the run time of ``make signoff``
      - 34,567 after global route
      - 
      - ``cts5.rst``
+   * - ``route10``
+     - fe8e393, one ``make signoff`` from an empty build folder
+     - GDS of both revisions, the whole sign-off run of each: SIGNOFF PASS
+     - +7.5 (sign-off, SS)
+     - 0
+     - +0.18 (sign-off, FF)
+     - 0 (527,329 um at global route)
+     - 0 router markers after five passes, and 0 after the repair stage's
+       route
+     - 34,568
+     - 5,652.0 (cells, sign-off)
+     - ``route10.rst``, ``eco.rst``, ``clock_tree.rst``
    * - ``drt1``
      - global-route database of ``route6`` (73f4892)
      - first 30% of the first router pass on copies with parts of the grid
@@ -290,3 +302,11 @@ What the runs decided
 - ``route9``: one uninterrupted ``make signoff`` of c849bdb built the same
   databases as ``route8 repaired 2`` and signed off both revisions. Release
   1.0 is declared on its databases (``route9.rst``, ``eco.rst``).
+- ``cts5``: a ``core_clk`` tree built from its sink groups (tree Z1) has a
+  quarter less latency than release 1.0's at the clock-tree stage and no
+  root delay chain (``cts5.rst``).
+- ``route10``: one uninterrupted ``make signoff`` of fe8e393 built release
+  1.1 with tree Z1 and signed off both revisions. Routed, the tree meets the
+  aims of latency, skew at FF, root chain, hold buffers and total power, and
+  misses skew at SS (43.6 against 40 ps) and clock power (5.90 against 5.8
+  mW) (``route10.rst``, ``clock_tree.rst``).

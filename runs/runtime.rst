@@ -1,8 +1,16 @@
 Run time of make signoff
 ========================
 
-One ``make signoff`` must fit about four hours. It was measured on run
-``route9``, one uninterrupted ``make signoff NUM_CORES=12`` from an empty
+One ``make signoff`` must fit about four hours. Run ``route10``, the build
+of release 1.1, one ``make signoff NUM_CORES=12`` of fe8e393 from an empty
+``build/`` with nothing else running, took 3 h 08 min (``/usr/bin/time``
+3:08:11 elapsed, peak resident set 25.6 GB); its stages are in the table
+below and in ``route10.rst``. The faster detailed route (30 against 38 min)
+and ECO round (36 against 54 min) came with a machine that ran nothing
+else; the two runs' databases differ, so the gain is not the machine's
+alone.
+
+Release 1.0's run was measured on run ``route9``, one uninterrupted ``make signoff NUM_CORES=12`` from an empty
 ``build/`` at c849bdb, from 22:28 to 02:28. ``/usr/bin/time`` read 4:00:10
 elapsed and a peak resident set of 26,477,660 kB (25.3 GiB).
 
@@ -19,42 +27,55 @@ sharing (``route8`` ran in two invocations, so its time is a sum).
    :header-rows: 1
 
    * - stage
+     - ``route10``
      - ``route9``
      - ``route8``
    * - synthesis, floorplan, placement
+     - 14 min
      - 20 min
      - 19 min
    * - clock tree
+     - 7 min
      - 8 min
      - 6 min
    * - global route
+     - 5 min
      - 6 min
      - 5 min
-   * - detailed route (six passes) and fill
+   * - detailed route and fill
+     - 32 min
      - 41 min
      - 37 min
-   * - repair stage (incremental route 27 and 29 min)
+   * - repair stage (incremental route 20, 27 and 29 min)
+     - 31 min
      - 36 min
      - 33 min
    * - final stage and GDS
      - 8 min
+     - 8 min
      - 7 min
    * - sign-off run of the base
+     - 18 min
      - 21 min
      - 17 min
    * - own checks and views of the base
+     - 13 min
      - 15 min
      - 13 min
-   * - ECO round (its route 30 and 28 min), final stage, ECO checks
+   * - ECO round (its route 16, 30 and 28 min), final stage, ECO checks
+     - 36 min
      - 54 min
      - 46 min
    * - sign-off run of the ECO revision
+     - 17 min
      - 27 min
      - 22 min
    * - views of the ECO revision
+     - 6 min
      - 5 min
      - 7 min
    * - total
+     - 3 h 08 min
      - 4 h 00 min
      - 3 h 37 min
 

@@ -6,101 +6,81 @@ links, frames 256B and 68B flits, packs them through a parity-split symbol cross
 flit's egress port in a 4,096-entry route table and holds it in a 128-flit shared buffer of four
 256x256 SRAMs. A descriptor queue feeds the switch core, which reads the flit back 1,024 bits at a
 time. Control is AXI4-Lite. It is one flat block with 13 SRAM macros, signed off at 1.02 GHz (980
-ps) and taken to 1.06 GHz (943 ps) by timing ECO. Release 1.1 (build commit fe8e393, run `route10`) signs off both; its records and the aims it missed are in `runs/route10.rst`. The targets table below is still release 1.0's.
+ps) and taken to 1.06 GHz (943 ps) by timing ECO. The current release is 1.1.
 
-![Routed layout of run route9](runs/route8_layout.png)
+![Routed layout of run route10](runs/route10_layout.png)
 
-Layout of run `route9` (supply nets hidden). The file is `route8`'s, because `route9`'s picture came out byte for byte equal to it.
+Layout of run `route10`, the build of release 1.1 (supply nets hidden).
 
 ## Targets and results
 
-Every figure is from run `route9`, one `make signoff` of c849bdb: its `signoff run --record` of each
-configuration, its own checks and its final databases (`runs/route9.rst`, `runs/eco.rst`).
+Every figure is from run `route10`, one `make signoff` of build commit fe8e393: the `signoff run
+--record` of each configuration, the project's own checks and the final databases (`runs/route10.rst`,
+`runs/eco.rst`, `runs/clock_tree.rst`). The release runs from 61fff8b passed on the same databases.
 
-| target | specification | 980 ps base (`route9`, c849bdb) | 943 ps ECO revision (`route9` ECO round 1, c849bdb) |
+| target | specification | 980 ps base | 943 ps ECO revision |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| `core_clk` setup at SS, routed and extracted | 980 / 943 ps | WNS +17.4 ps, TNS 0 | WNS +4.5 ps, TNS 0 |
-| hold at SS / TT / FF, both modes | 0 or better | +10.7 / +6.7 / +3.0 ps | +10.7 / +6.7 / +3.0 ps |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew 0.2677 ns against 0.32 (SS, an ICG's `scan_en` pin), worst load 13.2 fF against 23.0 (FF); neither Liberty nor the SDC limits fanout | met; worst slew 0.2681 ns (SS), worst load 13.2 fF (FF) |
-| register clock-pin slew | at most 60 ps at TT | 41.5 ps, sign-off's worst of 8,295 register clock pins, measured at TT only | 41.5 ps, as for the base |
-| port-register skew from the mean clock arrival | 5% of the period at every corner | 19.8 ps (`core_clk` at SS, limit 49 ps), the worst of every clock and corner | 19.8 ps (limit 47.15 ps) |
-| `core_clk` insertion delay and skew (`make clock-report`) | none | 374.8 to 423.5 ps, skew 48.6 ps at SS; 209.6 to 256.9 ps, skew 47.3 ps at FF (`rx_clk` skew 29.5 and 25.3 ps) | tree frozen; skew 48.7 ps at SS by sign-off |
-| BUFx12f in the `core_clk` root delay chain | none | 8 | tree frozen |
-| static IR drop per rail | 3% | 1.78% VDD, 2.14% VSS | 1.80% VDD, 2.18% VSS |
-| power at TT, workload | none | 120.2 mW, 98.6 mW in macros | 121.9 mW, 100.0 mW in macros (workload at 943 ps) |
-| routing, LVS and deck as sign-off judges them | none beyond a stock block's | pass: no short or open, no deck marker beyond the 16 rules stock blocks break (31,841 markers there, 92 of 459 windows) | pass, as for the base (31,838 stock markers) |
-| router markers | none | 0 after the main route's sixth pass and after the repair stage's route | 0 after the ECO route's third pass |
-| SLVT share of cells (`make check-slvt`) | at most 32% | 6.2% (2,206 of 35,672) | 6.2% (2,208 of 35,672) |
-| ECO cells added / moved, largest move (`make check-eco`) | at most 3% / 5% of the base, 10 um | | 0 / 0 of 35,685, 0 um; 4 cells resized or swapped |
-| cell area, wire length | none | 5,794.9 um2, 450,055 um | 5,794.9 um2, 450,055 um |
-| placed cells | about 50,000 (ceiling 100,000) | 35,672 without taps and fill (31,270 synthesized); estimate corrected in the design plan | 35,672 |
-| `DESC_ENTRIES` | 48 to 80 | 80 | same RTL |
-| die area (outline at RTL freeze) | at most 44,700 um2 | 44,673 um2 (266.0 x 167.9 um) | frozen |
-| line rate (`bench_line_rate_pct`) | at least 99.5 | 100 | 100 |
-| one beat per cycle each way (`bench_beats_per_cycle_pct`) | at least 99.5 | 100 | 100 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 99.5% | 99.5% / 99.5% |
-| gate simulation, synthesized and final netlists | every run | 24 of 24 | 24 of 24 |
-| scan chains shift as stitched (`make scan-shift`) | every chain | 16 of 16 (8,295 flops) | 16 of 16 |
+| `core_clk` setup at SS, routed and extracted | 980 / 943 ps | WNS +7.5 ps, TNS 0 | WNS +5.1 ps, TNS 0 |
+| hold at SS / TT / FF, both modes | 0 or better | +20.1 / +7.4 / +0.18 ps | +20.1 / +7.4 / +0.18 ps |
+| slew and capacitance | Liberty's and the SDC's limits | met; worst slew 0.2718 ns (SS), worst load 12.96 fF (FF) | met; worst slew 0.2593 ns (SS) |
+| register clock-pin slew | at most 60 ps at TT | 38.2 ps | 38.2 ps |
+| port-register skew from the mean clock arrival | 5% of the period at every corner | 19.9 ps, worst of every clock and corner | 19.9 ps |
+| `core_clk` insertion delay, mean at SS / FF | none (release aim 330 ps at SS) | 303.4 / 185.6 ps | 303.4 / 185.6 ps |
+| `core_clk` skew at SS / FF | none (release aim 40 ps) | 43.6 / 29.0 ps | 43.6 ps at SS |
+| static IR drop per rail | 3% | 1.81% VDD, 2.35% VSS | 1.85% VDD, 2.40% VSS |
+| power at TT, workload | none | 119.2 mW (clock network 5.90 mW, macros 98.6 mW) | 120.9 mW (clock 6.01 mW, macros 100.0 mW) |
+| router markers; deck as sign-off judges it | none; no marker beyond the stock rules | 0; 31,176 markers, all on the rules that stock blocks break | 0; 31,170 |
+| SLVT share of cells (`make check-slvt`) | at most 32% | 6.1% | 6.1% |
+| ECO cells added / moved (`make check-eco`) | at most 3% / 5% of the base | | 0 / 0 of 34,581; 8 resized or swapped |
+| placed cells, cell area, wire | about 50,000 cells | 34,568 (31,270 synthesized), 5,652.0 um2, 445,912 um | 34,568, 5,652.0 um2, 445,911 um |
+| die area | at most 44,700 um2 | 44,673 um2 (266.0 x 167.9 um) | frozen |
+| line rate, beats per cycle each way | at least 99.5% | 100%, 100% | 100%, 100% |
+| mutants caught, all / control; coverage, lines / branches | 26 of 30 / 14 of 20; 90% / 90% | 29 of 30 / 18 of 20; 99.5% / 99.5% | same RTL and bench |
 
-Paths through the SRAMs, power and IR drop are estimates: the kit's SRAM timing views are typical
-only, and a macro counts its Liberty power plus the limits' `power.macro_mw` (a lane buffer about 7.1 mW
-against the specification's 1.5 mW, so a grid that meets 3% as counted meets the specification).
+SRAM paths, power and IR drop are estimates: the kit's SRAM timing views are typical only, and a macro
+counts its Liberty power plus the limits' `power.macro_mw`. The cell count sits below the plan's
+estimate; the design plan says why.
 
 ## What is closed and what is open
 
 Closed:
-- Interface specification, design plan, design review (`doc/design_review.rst`), integration notes (`doc/integration.rst`) and verification notes (`doc/verification.rst`).
-- Full-size RTL of every unit with macro wrappers and own macro models, frozen at the RTL of 62a90a7 (RTL freeze, unchanged since). Constraints for `func` and `shift`, and the flow to GDS with the project's floorplan, PDN, pin, scan, clock-tree, routing and repair hooks.
-- Reference model and self-checking bench of 12 runs, passing on the RTL and on both netlists, with mutants and coverage above their bars (`doc/verification.rst`).
-- Sign-off of both revisions from one uninterrupted `make signoff` (`runs/route9.rst`), and the ECO revision within every allowance (`runs/eco.rst`).
-- The power grid holds static IR drop within 3% per rail, which closes review finding R10 (`runs/grid1.rst`, `doc/design_review.rst`).
-- Hold from input ports and slew at far loads, fixed in the repair stage (`runs/runs.rst`, "What the runs decided").
-- CI: function sign-off, flow through placement, early sign-off and the own checks, each also seen to fail on a bad input (`runs/ci_runs.rst`).
+- Interface specification, design plan, design review, integration notes and verification notes (`doc/`).
+- Full-size RTL of every unit, frozen since 62a90a7; constraints for `func` and `shift`; the flow to GDS with the project's floorplan, grid, pin, scan, clock-tree, routing and repair hooks.
+- Reference model and self-checking bench of 12 runs, passing on the RTL and both netlists (`doc/verification.rst`).
+- Release 1.1: both revisions signed off from one `make signoff`, release runs from a clean clone of the release commit (below).
+- The `core_clk` tree of release 1.1 meets these aims: mean insertion delay at most 330 ps (303.4), skew at FF at most 40 ps (29.0), no root delay chain (0 buffers, 8 in 1.0), fewer hold buffers (686 against 1,455) and less block power (119.2 against 120.2 mW) (`runs/clock_tree.rst`).
+- CI covers function sign-off, the flow through placement, early sign-off and the own checks, each also seen to fail on a bad input (`runs/ci_runs.rst`).
 
 Open:
-- The repair stage takes out the wires of every net of a cell whose pins changed nets, so a slew split of 84 loads reroutes 412 nets where about 90 changed. It is left as it is (`runs/route8.rst`).
-- The flow's stock final report (`6_finish.rpt`) reads hold -0.92 ps at its fast corner, where sign-off reads +3.0 ps at FF. A probe that reads the final SPEF once with two corners loaded, as the report does, gives -0.92 ps, and one read per corner gives +2.96 ps. The report is not used for hold. Its slow-corner setup (8.79 ps against sign-off's +17.4 ps) was not traced (`runs/route9.rst`).
-- The tree builder puts a chain of eight BUFx12f (about 190 ps in `cts4`) at the `core_clk` root, set by the shared buffer's 256-register gates. A fix at the clock-tree stage is not in the flow, since it needs a routed run (`runs/cts4.rst`).
-- Three mutants survive, and none can be caught by a check that the interface specification supports. The reference model checks one reset corner loosely (`doc/verification.rst`).
+- Two aims of the release 1.1 tree are missed after one routed attempt: skew at SS, 43.6 ps against 40 (32.0 ps at the clock-tree stage, so routing added 11.6), and `clock_power_mw`, 5.90 against 5.8 mW. The goals in `signoff/fdm.toml` stay at release 1.0's figures (`runs/clock_tree.rst`).
+- Hold at FF has 0.18 ps of margin in both revisions (3.0 ps in release 1.0).
+- The flow's stock final report (`6_finish.rpt`) reads the SPEF once for two corners, and its SDC keeps the port budgets' reference register chosen on placement estimates, so its figures differ from sign-off's; traced on release 1.0, and not used for sign-off (`runs/final_report.rst`).
+- The repair stage reroutes every net of a cell whose pins changed nets, more than it needs (`runs/route8.rst`).
+- Three mutants survive; none can be caught by a check that the interface specification supports (`doc/verification.rst`).
 - Flat timing across a hierarchy does not apply: the design is one flat level.
 
 ## Release
 
-### Release 1.1
+**Release 1.1** is build commit fe8e393 as built by run `route10`: one `make signoff NUM_CORES=12`
+from an empty `build/`, 3 h 08 min with nothing else running, all 14 steps passed. Release commit
+61fff8b adds only records, and its seven stage hashes equal the run's stamps. `signoff run --release`
+from a clean clone of 61fff8b on the run's databases, seven jobs each, side by side:
 
-Release 1.1 is build commit fe8e393 as built by run `route10`, one `make signoff NUM_CORES=12` from an
-empty `build/` in 3 h 08 min with nothing else running, all 14 steps passed. Release commit 61fff8b adds
-only records; its seven stage hashes equal the run's stamps. `signoff run --release` from a clean clone of
-61fff8b on the run's databases: **SIGNOFF PASS** for `fdm` (28 passed) and `fdm_eco` (29 passed). `core_clk`
-at SS: mean insertion delay 303.4 ps (1.0: 397.3), skew 43.6 ps (48.6), 29.0 ps at FF (47.3), no root delay
-chain (8), 686 hold buffers (1,455), `clock_power_mw` 5.90 (6.84), `power_mw` 119.2 (120.2); hold at FF
-+0.18 ps. Missed aims, one routed attempt: skew at SS at most 40 ps and clock power at most 5.8 mW.
-To rebuild: `git checkout fe8e393`, then `make signoff NUM_CORES=12`.
+| configuration | verdict |
+|---|---|
+| `signoff/fdm.toml` (980 ps base) | **SIGNOFF PASS** (28 passed) |
+| `signoff/fdm_eco.toml` (943 ps revision) | **SIGNOFF PASS** (29 passed) |
 
-### Release 1.0
+**Release 1.0** is commit c849bdb as built by run `route9` (`runs/route9.rst`); its release runs were
+made from 2a1a1c5, which builds the same databases. It had a `core_clk` tree with a mean insertion
+delay of 397.3 ps and 48.6 ps of skew at SS. Either release is rebuilt in a clean clone with an
+empty `build/`:
 
-Release 1.0 is the current release: commit c849bdb as built by run `route9`, one uninterrupted `make
-signoff NUM_CORES=12` from an empty `build/`. The release runs were made from a checkout of 2a1a1c5,
-which adds only README text and the framer's last-part proof with its make target and CI steps. Every
-stage hash from synthesis to the final stage is the same at both commits, so both build the same
-databases.
-
-| configuration | `signoff run --release` on the databases of `route9` | verdict |
-|---|---|---|
-| `signoff/fdm.toml` (980 ps base) | four jobs, 50 min beside the ECO round | **SIGNOFF PASS** (29 passed, lock and record compared, record 21 of 21) |
-| `signoff/fdm_eco.toml` (943 ps revision) | six jobs, 36 min | **SIGNOFF PASS** (30 passed, lock, frozen and record compared, record 21 of 21) |
-
-The `make signoff` of `route9` took 4 h 00 min at twelve threads on a shared machine, beside a
-bench and formal job of up to three threads, timing probes, the pictures, both release runs and a
-CI dry run at the lowest priority (`runs/runtime.rst`). To rebuild it from 2a1a1c5, where the release
-runs were made, in a clean clone with an empty `build/` created or linked to an empty folder:
-
-    git checkout 2a1a1c5
+    git checkout fe8e393      # release 1.1; 2a1a1c5 for release 1.0
     make signoff NUM_CORES=12
-    signoff run signoff/fdm.toml --release -j 4 --out build/signoff/fdm_release
-    signoff run signoff/fdm_eco.toml --release -j 6 --out build/signoff/fdm_eco_release
+    signoff run signoff/fdm.toml --release -j 7 --out build/signoff/fdm_release
+    signoff run signoff/fdm_eco.toml --release -j 7 --out build/signoff/fdm_eco_release
 
 ## Tools
 
@@ -114,35 +94,26 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/fdm.toml --only lock,design,bench,mutants,coverage` beside the flow
-through placement and `make check-floorplan`, then `signoff run --early` on the placed database and
-the own checks (`make check-bumps`, `check-slvt`, `scan-shift`, `reset-xcheck`, `prove-framer-part`
-and `check-eco` on the placed database). Each own check and the floorplan check run once more on a
-bad input from `tests/cases/`, a plusarg or a wrong expectation, where they must fail with their own
-message. It ends with `ci: N passed, M failed` (16 steps). CI dry runs: `runs/ci_runs.rst`.
+through placement at 14 threads and `make check-floorplan`, then `signoff run --early` on the placed
+database and the own checks (`make check-bumps`, `check-slvt`, `scan-shift`, `reset-xcheck`,
+`prove-framer-part`, `check-eco`). Each own check and the floorplan check also run on a bad input
+from `tests/cases/`, where they must fail. It ends with `ci: N passed, M failed` (16 steps). A dry
+run of fe8e393 on a clean clone took 17 min (`runs/ci_time.rst`, `runs/ci_runs.rst`).
 
-`make signoff` rebuilds every stage of both revisions to GDS, runs `signoff run --record` on
-`signoff/fdm.toml` and `signoff/fdm_eco.toml` and every own check (bump array, floorplan, SLVT share,
-reset simulation, scan shift, clock report, ECO round and allowance check, views). Every step runs,
-and the target fails if any failed. `build/signoff/steps.txt` lists each result. CI does not run it.
-
-Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair` (hold and setup repaired on
-the extracted wires of the routed database) and `final`, each rerun only when its inputs change.
-`make eco`, `views REV=base` or `REV=eco`, `clock-report` and `check-eco` build and check the ECO
-revision and the hand-off views, and `make pictures PICTURE_NAME=run` draws a database for `runs/`.
-Results land in `build/fdm/`. `BUILD=` and `NUM_CORES=` choose the folder and the thread count.
+`make signoff` rebuilds both revisions to GDS, runs `signoff run --record` on both configurations
+and every own check, and fails if any step failed (`build/signoff/steps.txt`). Stages: `make synth`,
+`floorplan`, `place`, `cts`, `route`, `repair` and `final`, each rerun only when the hash of its
+inputs changes; then `make eco`, `check-eco`, `clock-report`, `views REV=base|eco` and `pictures`.
+Results land in `build/fdm/`; `BUILD=` and `NUM_CORES=` choose the folder and the thread count.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
-| `models/` | simulation models of the three macro kinds and the ICG |
-| `tb/` | reference model and testbench |
-| `constraints/` | the SDC for both modes |
-| `flow/` | ORFS configuration, hook scripts, the post-route repair stage and the view scripts |
-| `eco/` | the 943 ps constraints and the ECO round's edit |
-| `mk/` | make targets of the ECO rounds, the allowance check, the clock report, the views and the pictures |
-| `signoff/` | sign-off configuration, the specification's limits, the generated bump feed points and the pending list |
-| `doc/` | interface specification, design plan, design review, integration notes, verification notes |
-| `runs/` | the table of runs (`runs.rst`), a record of each run that decided something, the run time of `make signoff` (`runtime.rst`) and the CI dry runs (`ci_runs.rst`) |
-| `.ci/`, `scripts/`, `tests/` | CI entry (`.ci/run`) and script, stage hashing, the own checks, the framer's last-part proof (`tests/formal/`) and the bad inputs they must reject (`tests/cases/`) |
+| `rtl/`, `models/`, `tb/` | the RTL, one module per file; models of the macros and the ICG; reference model and bench |
+| `constraints/`, `eco/` | the SDC for both modes; the 943 ps constraints and the ECO round's edit |
+| `flow/`, `mk/` | ORFS configuration and hooks, the repair stage and view scripts; make targets after the final stage |
+| `signoff/` | sign-off configurations, the specification's limits, bump feed points and the pending list |
+| `doc/` | interface specification, design plan, design review, integration and verification notes |
+| `runs/` | the table of runs (`runs.rst`), a record of each run that decided something, run times and CI dry runs |
+| `.ci/`, `scripts/`, `tests/` | CI entry, stage hashing, the own checks, the framer proof and the bad inputs they must reject |
