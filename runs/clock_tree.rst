@@ -46,52 +46,117 @@ Figures
 -------
 
 Latency is at the register clock pins on extracted wires (mean of early and
-late arrival, SRAMs left out). Every other row holds at any corner.
+late arrival, SRAMs left out). Every other row holds at any corner. The 1.1
+column is run ``route10``: its sign-off figures, and ``make clock-report`` on
+a rebuild of its base in this folder's run ``skew1`` (the same commit's
+stages at the same twelve threads, whose clock report reads ``route10``'s
+latency table to the tenth of a picosecond, and whose sign-off of power and
+clocks reads the same ``clock_power_mw`` and skew). The 943 ps revision of
+each release keeps its base's tree: in release 1.1, ``make check-eco``,
+which compares the clock cells with the base's, passed, and its sign-off
+reads the same ``core_clk`` latency and skew as the
+base (303.4 and 43.6 ps at SS), with ``clock_power_mw`` 6.01 and
+``power_mw`` 120.9 at 943 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - ``core_clk`` figure
      - 1.0 (``route9``)
+     - 1.1 (``route10``)
+     - aim or bar of release 1.1
    * - insertion delay at SS, min / mean / max (ps)
      - 374.8 / 397.3 / 423.5
+     - 284.6 / 303.4 / 328.2
+     - mean at most 330: met
    * - skew at SS (ps)
      - 48.6
+     - 43.6
+     - at most 40: missed
    * - insertion delay at FF, min / mean / max (ps)
      - 209.6 / 227.6 / 256.9
+     - 174.8 / 185.6 / 203.8
+     - 
    * - skew at FF (ps)
      - 47.3
+     - 29.0
+     - at most 40: met
+   * - ``clock_power_mw``, sign-off, TT workload
+     - 6.84
+     - 5.90
+     - at most 5.8: missed
+   * - ``power_mw``, sign-off, TT workload
+     - 120.2
+     - 119.2
+     - below 120.2: met
+   * - hold WNS at FF, sign-off (ps)
+     - +3.0
+     - +0.18
+     - bar: 0 or better, met
    * - tree cells by master
      - 847: BUFx12f_L 660, BUFx4_L 61, BUFx8_L 26, BUFx16f_SL 1, ICGx1_R 99
+     - 705: BUFx12f_L 447, BUFx2_L 132, BUFx8_L 26, BUFx16f_L 1, ICGx4_L 99
+     - 
+   * - load cells of the tree builder, no clock pin below
+     - 341
+     - 152
+     - 
    * - delay buffers of the tree builder (``delaybuf_*``)
      - 35 (41 in the database, 6 on ``rx_clk``)
+     - 27 (31, 4 on ``rx_clk``)
+     - 
    * - balance buffers (``clkbuf_skew_*``)
      - 61 (62 in the database, 1 on ``rx_clk``)
+     - 132 BUFx2 (148, 16 on ``rx_clk``)
+     - 
    * - leaf-net split buffers (``clkbuf_split_*``)
      - 1
+     - 3 (11, 8 on ``rx_clk``)
+     - 
    * - SRAM clock buffers (``clkbuf_sram_*``)
      - 26, a tap and a pin buffer for each of 13 pins
+     - 26, as in 1.0
+     - 
    * - root chain to the ungated registers
-     - 9 BUFx12f: ``delaybuf_27_core_clk`` to ``delaybuf_34_core_clk`` and
-       ``clkbuf_regs_0_core_clk``
+     - 9 BUFx12f: ``delaybuf_27_core_clk`` to ``delaybuf_34_core_clk`` and ``clkbuf_regs_0_core_clk``
+     - none
+     - none, or at most four with a reason: met
    * - root chain to the gated registers
      - none (``clkbuf_0_core_clk`` branches at once)
+     - none
+     - 
    * - levels to the ungated registers
      - 14
+     - 11, the port buffer included
+     - 
    * - levels to the 256-register gates (shared buffer 8, crossbar 2)
      - 9 to 11
+     - 9 to 10
+     - 
    * - levels to the 248-register window gates (2)
      - 10 to 12
+     - 9 to 10
+     - 
    * - levels to the 64-register window quarter gates (8)
      - 11 to 12
+     - 9 to 11
+     - 
    * - levels to the 27-register descriptor-queue gates (79)
      - 12 to 15
+     - 9 to 11
+     - 
    * - levels to the SRAM clock pins (13)
      - 9 to 12
+     - 5 to 9
+     - 
    * - hold buffers
      - 1,455: HB4xp67_R 1,372, BUFx2_R 78, HB1xp67_R 5
+     - 686: HB4xp67_R 656, BUFx2_R 21, HB1xp67_R 9
+     - fewer than 1.0: met
    * - clock pins per tree cell
      - 8.2 (6,909 pins, 847 cells)
+     - 9.8 (6,909 pins, 705 cells)
+     - 
 
 The root chain is the one that run ``cts4`` traced: eight BUFx12f from the
 balancer, then the register tree's root buffer, which drives only the next
