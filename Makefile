@@ -18,7 +18,7 @@ floorplan_files = flow/floorplan_size.tcl flow/scan_replace.tcl flow/macro_query
 place_files     = flow/scan_stitch.tcl flow/pin_place.tcl flow/macro_query.tcl flow/pin_access.tcl flow/supply_connect.tcl
 cts_files       = flow/pin_access.tcl flow/cts_prepare.tcl flow/cts_finish.tcl constraints/fdm.sdc
 route_files     = flow/pin_access.tcl flow/route_layers.tcl
-repair_files    = flow/route_repair.tcl flow/pin_access.tcl flow/route_layers.tcl constraints/fdm.sdc
+repair_files    = flow/route_repair.tcl flow/clock_balance.tcl flow/hold_round.tcl flow/pin_access.tcl flow/route_layers.tcl constraints/fdm.sdc
 final_files     = flow/layer_rc.tcl
 
 # A stage runs when the hash of its inputs differs from its stamp. The stamp
@@ -45,10 +45,14 @@ $(eval $(call stage,place,floorplan,PLACEMENT,do-place,3_place.odb:placed.odb 3_
 $(eval $(call stage,cts,place,CLOCK TREE,do-cts,4_cts.odb:cts.odb 4_cts.sdc:cts.sdc))
 $(eval $(call stage,route,cts,ROUTING,do-route,5_route.odb:routed.odb 5_route.sdc:routed.sdc))
 # Hold and setup are repaired once more on the extracted wires, and the
-# changed nets are routed again. It reads the routed database saved by the
+# changed nets are routed again; a second pass (hold_round.tcl) repairs hold
+# once more on the first pass's routed wires. The stage reads the ROUTING
+# section through the route stage's stamp and its own REPAIR section. It reads the routed database saved by the
 # route stage, so that a rerun starts from the same point.
-$(eval $(call stage,repair,route,ROUTING,run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-  ROUTED_ODB=$(OUT)/routed.odb REPAIRED_ODB=$(RESULTS)/5_route.odb,5_route.odb:repaired.odb))
+$(eval $(call stage,repair,route,REPAIR,run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+  ROUTED_ODB=$(OUT)/routed.odb REPAIRED_ODB=$(RESULTS)/5_route.odb && \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_hold_round \
+  ROUTE_EDIT_TCL=$(CURDIR)/flow/hold_round.tcl ROUTED_ODB=$(RESULTS)/5_route.odb REPAIRED_ODB=$(RESULTS)/5_route.odb,5_route.odb:repaired.odb))
 $(eval $(call stage,final,repair,FINISHING,do-finish do-gds,6_final.odb:final.odb 6_final.v:final.v 6_final.gds:final.gds))
 
 # CI

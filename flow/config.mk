@@ -85,13 +85,16 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 
-# The tree of release 1.1 (run cts5). The gates are a size and a threshold
+# The tree of run cts5 (release 1.1). The gates are a size and a threshold
 # faster, in clusters of eight within 100 um; leaf clusters of up to 32
 # registers within 50 um; each clock port drives a BUFx16f at its pin; and
-# each gate drives its branch itself (cts_finish.tcl).
+# each gate drives its branch itself (cts_finish.tcl). Since run skew1 the
+# tree builder adds no load cells: their 266 inverters cost about 5% of the
+# clock power at the clock-tree stage, and the 2.6 ps of skew that they
+# saved there is left to the repair stage's balance on the routed wires.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
                   -sink_clustering_size 32 -sink_clustering_max_diameter 50 \
-                  -macro_clustering_size 8 -macro_clustering_max_diameter 100
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 100 -dont_use_dummy_load
 export FDM_GATE_MASTER       = ICGx4_ASAP7_75t_L
 export FDM_CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 export FDM_GATE_DIRECT       = 1
@@ -106,6 +109,13 @@ export FDM_HOLD_CELLS        = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# REPAIR
+# The repair stage balances the clock gates' groups again on the extracted
+# wires before it repairs hold and setup (clock_balance.tcl, run skew1): to
+# within 5 ps of the ungated registers, with BUFx2 of the three thresholds.
+export FDM_ROUTED_SKEW_WINDOW = 5
+export FDM_ROUTED_SKEW_CELLS  = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

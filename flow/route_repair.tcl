@@ -209,12 +209,45 @@ proc add_delay_cell {pin master name} {
   $inst setPlacementStatus PLACED
 }
 
+# Gives the endpoint of each listed hold path a delay cell of its own, read
+# on the extracted wires, where its setup slack allows, and returns their
+# count. The paths are read before the first edit, which stales them.
+proc hold_delay_cells {paths label prefix left} {
+  set cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  set min_setup [expr {[env_var_exists_and_non_empty ROUTE_LEFTOVER_SETUP] ? $::env(ROUTE_LEFTOVER_SETUP) : 100}]
+  set pins {}
+  foreach path_end $paths {
+    lappend pins [list [get_full_name [$path_end pin]] [format %.1f [get_property $path_end slack]]]
+  }
+  set count 0
+  foreach entry $pins {
+    lassign $entry name slack
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $min_setup} {
+      puts "$label: $name $slack ps, setup slack $setup ps, $left"
+      continue
+    }
+    incr count
+    add_delay_cell $pin $cell ${prefix}_$count
+    puts "$label: $name $slack ps, setup slack $setup ps, delay cell ${prefix}_$count"
+  }
+  return $count
+}
+
 # REPAIR
 # The margin covers the wires of the new cells, which are routed afresh.
 set hold_margin [expr {[env_var_exists_and_non_empty ROUTE_HOLD_MARGIN] ? $::env(ROUTE_HOLD_MARGIN) : 3}]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells $::env(FDM_HOLD_CELLS)]
 set before [placement_state $block]
+# Nets routed before the edits. repair_timing can try a change and undo it,
+# and the undo can leave a net without its wire while its pins stay as they
+# were: run skew1 found a scan net so after a hold pass that changed no
+# cell. Such nets are routed again below.
+set wired [lmap net [$block getNets] {
+  expr {[$net isSpecial] || [$net getWire] eq "NULL" ? [continue] : [$net getName]}
+}]
 log_cmd remove_fillers
 global_route -start_incremental
 # Nets that repair touches get wires estimated from global routes; the rest
@@ -224,7 +257,15 @@ est::set_parasitics_src detailed_routing
 if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
   source $::env(ROUTE_EDIT_TCL)
 } else {
-  # Both lists below are read before the first edit.
+  # ROUTED CLOCK BALANCE (clock_balance.tcl), first, so that every repair
+  # below sees the clock as it will be routed. FDM_ROUTED_SKEW_WINDOW unset
+  # or empty leaves the tree as routed.
+  if {[env_var_exists_and_non_empty FDM_ROUTED_SKEW_WINDOW]} {
+    source [file join [file dirname $route_repair_script] clock_balance.tcl]
+    balance_routed_clocks {core_clk rx_clk} $::env(FDM_ROUTED_SKEW_WINDOW) $::env(FDM_ROUTED_SKEW_CELLS)
+  }
+
+  # Both lists below are read before their own edits.
   set slow [slow_nets $slew_target]
 
   # INPUT PORT PATHS
@@ -235,26 +276,9 @@ if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
   # again after the route. So each such pin gets a delay cell of its own first,
   # read on the extracted wires, where setup allows it. Paths are listed
   # before the first edit, which stales them.
-  set leftover_cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
-  set leftover_setup [expr {[env_var_exists_and_non_empty ROUTE_LEFTOVER_SETUP] ? $::env(ROUTE_LEFTOVER_SETUP) : 100}]
-  set leftover_pins {}
-  foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -slack_max $hold_margin \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    lappend leftover_pins [list [get_full_name [$path_end pin]] [format %.1f [get_property $path_end slack]]]
-  }
-  set leftovers 0
-  foreach entry $leftover_pins {
-    lassign $entry name slack
-    set pin [get_pins $name]
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup < $leftover_setup} {
-      puts "Hold from a port: $name $slack ps, setup slack $setup ps, left to repair_timing"
-      continue
-    }
-    incr leftovers
-    add_delay_cell $pin $leftover_cell hold_leftover_$leftovers
-    puts "Hold from a port: $name $slack ps, setup slack $setup ps, delay cell hold_leftover_$leftovers"
-  }
+  set leftovers [hold_delay_cells [find_timing_paths -from [all_inputs] -path_delay min -slack_max $hold_margin \
+                                     -group_path_count 1000 -endpoint_path_count 1] \
+                   "Hold from a port" hold_leftover "left to repair_timing"]
   puts "Hold from ports: $leftovers delay cells"
 
   # SLEW
@@ -352,6 +376,15 @@ dict for {name now} $after {
     foreach net [concat [lrange $was 4 end] $nets] { dict set touched $net 1 }
   }
 }
+set unwired 0
+foreach name $wired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name 1
+    incr unwired
+    puts "Routing: $name lost its wire in the edits"
+  }
+}
 puts [format "Changes: %d cells added, %d resized, %d threshold swaps, %d moved (largest %.2f um %s)" \
   [dict get $counts added] [dict get $counts resized] [dict get $counts swapped] \
   [dict get $counts moved] $largest $largest_name]
@@ -368,7 +401,7 @@ foreach name [dict keys $touched] {
     incr rerouted
   }
 }
-puts "Routing: wires of $rerouted nets taken out, [dict size $touched] nets to route"
+puts "Routing: wires of $rerouted nets taken out, $unwired nets found without their wire, [dict size $touched] nets to route"
 
 # The clock tree's double-spacing rule is taken off before the router reads
 # the routed database. Checked against it on reading, the access of clock

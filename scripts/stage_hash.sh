@@ -12,7 +12,7 @@ done
   cat "$previous" 2>/dev/null
   awk -v want="$section" '
     /^# [A-Z ]+$/ { heading = substr($0, 3) }
-    heading !~ /^(SYNTHESIS|FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING|FINISHING)$/ || heading == want
+    heading !~ /^(SYNTHESIS|FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING|REPAIR|FINISHING)$/ || heading == want
   ' flow/config.mk
   for file in "$@"; do
     printf '%s\n' "$file"
