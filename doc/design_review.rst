@@ -169,10 +169,15 @@ design plan, section "Verification".
      - high
      - The repair stage repairs hold on the extracted wires at every corner
        before sign-off, and each release reads skew and hold at FF on its
-       routed database. The margin at FF is listed as a weakness of release
-       1.1; the growth of skew in routing is not yet traced to its nets.
+       routed database. Run ``skew1`` traced the growth of skew to the upper
+       nets (faster than estimated) and some gates' nets (slower); since
+       e408160 the repair stage balances the gate groups again on the
+       extracted wires before it repairs hold, and a second pass mends hold
+       misses that its route leaves. Not yet in a release; the margin at FF
+       of release 1.1 is listed as a weakness.
      - run ``route10`` (sign-off hold at FF, clock report at SS and FF),
-       run ``cts5`` (skew at the clock-tree stage)
+       run ``cts5`` (skew at the clock-tree stage), run ``skew1`` (attempts
+       2 and 3: skew at SS and FF, hold at every corner)
    * - R17
      - The ECO allowances of 3% added and 5% moved cells, kept as fixed counts
        from release 1.0's base (35,685 cells: 1,070 and 1,784) while release

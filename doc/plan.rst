@@ -145,6 +145,15 @@ of skew, and calls for 686 hold buffers. The skew at SS is over the aim of
 40 ps, and the tree's share of the clock power (``clock_power_mw`` 5.90) is
 over the aim of 5.8 mW; both are open (``runs/clock_tree.rst``).
 
+Since e408160 the flow changes the tree in two ways, from run ``skew1``,
+which found that routing moves whole gate groups against the ungated
+registers: the tree builder adds no load cells, and the repair stage first
+brings each gate group back to within 5 ps of its clock's ungated registers
+on the extracted wires, by the threshold of the BUFx2 that drives the gate
+alone, one more BUFx2, or that buffer's removal. A second repair pass then
+gives a delay cell to each endpoint that the first pass's route left under
+the hold margin. No release is built with these yet.
+
 Every crossing is one of these:
 
 .. list-table::

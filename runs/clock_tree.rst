@@ -158,6 +158,45 @@ base (303.4 and 43.6 ps at SS), with ``clock_power_mw`` 6.01 and
      - 9.8 (6,909 pins, 705 cells)
      - 
 
+Release 1.1 meets the aims of latency, skew at FF, root chain, hold
+buffers and block power, and misses two: skew at SS (43.6 ps) and clock
+power (5.90 mW). Run ``skew1`` made the second and third routed attempts
+at them (``skew1.rst``), each with a sign-off of power, clocks and slack on
+its final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim
+     - attempt 1, release 1.1 (``route10``)
+     - attempt 2: gate groups balanced again on the routed wires
+     - attempt 3: attempt 2, tree without load cells, second hold pass
+   * - skew at SS at most 40 ps
+     - 43.6
+     - 35.3
+     - 31.7
+   * - ``clock_power_mw`` at most 5.8
+     - 5.90
+     - 5.91
+     - 5.59
+   * - mean insertion delay at most 330 ps
+     - 303.4
+     - 307.4
+     - 301.4
+   * - skew at FF at most 40 ps
+     - 29.0
+     - 26.7
+     - 31.6
+   * - hold buffers fewer than 1,455
+     - 686
+     - 689
+     - 670
+
+Attempt 3 meets every aim, and the bars that its partial sign-off covers
+(setup +11.9 ps, hold +2.7 ps, routing, clock slew). Main carries its flow
+since e408160; no release is built with it yet, so release 1.1's figures
+above stand for the release.
+
 The root chain is the one that run ``cts4`` traced: eight BUFx12f from the
 balancer, then the register tree's root buffer, which drives only the next
 BUFx12f besides four SRAM taps. Delay buffers also sit below the root on

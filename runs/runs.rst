@@ -259,6 +259,20 @@ something is beside this file, with the run time of ``make signoff``
      - 34,568
      - 5,652.0 (cells, sign-off)
      - ``route10.rst``, ``eco.rst``, ``clock_tree.rst``
+   * - ``skew1``
+     - d87f3bc (rebuild of fe8e393's stages); attempt 3 e408160, attempt 2 its
+       balance alone
+     - rebuild to GDS; attempts 2 and 3 to GDS, sign-off of power, clocks
+       and slack (attempt 3: and routing)
+     - +7.5 rebuild, +3.2 attempt 2, +11.9 attempt 3 (sign-off, SS)
+     - 0
+     - +0.18, +0.64, +2.7 (sign-off)
+     - 0 (rebuild and attempt 3)
+     - rebuild as ``route10``; attempt 3: sign-off's routing group passed;
+       attempt 2 not checked
+     - 
+     - 
+     - ``skew1.rst``
    * - ``drt1``
      - global-route database of ``route6`` (73f4892)
      - first 30% of the first router pass on copies with parts of the grid
@@ -310,3 +324,10 @@ What the runs decided
   aims of latency, skew at FF, root chain, hold buffers and total power, and
   misses skew at SS (43.6 against 40 ps) and clock power (5.90 against 5.8
   mW) (``route10.rst``, ``clock_tree.rst``).
+- ``skew1``: routing moves whole gate groups against the ungated registers,
+  since the long upper nets are faster and some gates' nets slower than the
+  placement estimate. Balancing the groups again on the routed wires in the
+  repair stage, and building the tree without load cells, met every aim of
+  the tree in attempt 3 (skew 31.7 ps, clock power 5.59 mW). A hold pass
+  that called ``repair_timing`` left a net without its wire; the repair
+  stage now routes such nets again (``skew1.rst``).

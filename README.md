@@ -49,11 +49,12 @@ Closed:
 - Full-size RTL of every unit, frozen since 62a90a7; constraints for `func` and `shift`; the flow to GDS with the project's floorplan, grid, pin, scan, clock-tree, routing and repair hooks.
 - Reference model and self-checking bench of 12 runs, passing on the RTL and both netlists (`doc/verification.rst`).
 - Release 1.1: both revisions signed off from one `make signoff`, release runs from a clean clone of the release commit (below).
-- The `core_clk` tree of release 1.1 meets these aims: mean insertion delay at most 330 ps (303.4), skew at FF at most 40 ps (29.0), no root delay chain (0 buffers, 8 in 1.0), fewer hold buffers (686 against 1,455) and less block power (119.2 against 120.2 mW) (`runs/clock_tree.rst`).
+- The `core_clk` tree of release 1.1 meets these aims: mean insertion delay at most 330 ps (303.4), skew at FF at most 40 ps (29.0), no root delay chain (0 buffers, 8 in 1.0), fewer hold buffers (686 against 1,455) and less block power (119.2 against 120.2 mW) (`runs/clock_tree.rst`). The latency goal in `signoff/fdm.toml` is at the aim since 67e33fb.
 - CI covers function sign-off, the flow through placement, early sign-off and the own checks, each also seen to fail on a bad input (`runs/ci_runs.rst`).
 
 Open:
-- Two aims of the release 1.1 tree are missed after one routed attempt: skew at SS, 43.6 ps against 40 (32.0 ps at the clock-tree stage, so routing added 11.6), and `clock_power_mw`, 5.90 against 5.8 mW. The goals in `signoff/fdm.toml` stay at release 1.0's figures (`runs/clock_tree.rst`).
+- Release 1.1 misses two aims of its tree: skew at SS, 43.6 ps against 40, and `clock_power_mw`, 5.90 against 5.8 mW. Run `skew1` traced the skew to routing, which moves whole gate groups by up to 16 ps against the placement estimate that the tree was balanced on, and made two more routed attempts. Attempt 3 meets every aim of the tree: the repair stage balances the gate groups again on the extracted wires, the tree has no load cells, and a second repair pass mends hold left by the first pass's route (skew 31.7 ps, clock power 5.59 mW, 118.8 mW in all; setup +11.9 ps, hold +2.7 ps; sign-off of power, clocks, slack and routing only) (`runs/skew1.rst`, `runs/clock_tree.rst`). Main carries that flow since e408160, so main no longer builds release 1.1; a release from it needs one `make signoff` and the release runs. The goals on skew and clock power stay at release 1.0's figures until then.
+- The repair stage could leave a net without its wire after `repair_timing` tried and undid a change there (found in `skew1`; release 1.1 and attempt 2 have no such net). Since e408160 it routes such nets again.
 - Hold at FF has 0.18 ps of margin in both revisions (3.0 ps in release 1.0).
 - The flow's stock final report (`6_finish.rpt`) reads the SPEF once for two corners, and its SDC keeps the port budgets' reference register chosen on placement estimates, so its figures differ from sign-off's; traced on release 1.0, and not used for sign-off (`runs/final_report.rst`).
 - The repair stage reroutes every net of a cell whose pins changed nets, more than it needs (`runs/route8.rst`).
@@ -71,6 +72,14 @@ from a clean clone of 61fff8b on the run's databases, seven jobs each, side by s
 |---|---|
 | `signoff/fdm.toml` (980 ps base) | **SIGNOFF PASS** (28 passed) |
 | `signoff/fdm_eco.toml` (943 ps revision) | **SIGNOFF PASS** (29 passed) |
+
+Commit 67e33fb tightens the latency goal of `signoff/fdm.toml` to 330 ps and adds records; its stage
+hashes equal fe8e393's. `signoff run signoff/fdm.toml --release -j 3` from a clean clone of 67e33fb, on a
+rebuild of the base at twelve threads that reads `route10`'s figures (`runs/skew1.rst`): **SIGNOFF PASS**
+(28 passed, goals 7 of 7). The ECO configuration did not change and was not run again.
+
+Main since e408160 is not a release: it carries the flow of run `skew1`'s attempt 3 (above), whose
+stages differ from fe8e393's from the clock tree on.
 
 **Release 1.0** is commit c849bdb as built by run `route9` (`runs/route9.rst`); its release runs were
 made from 2a1a1c5, which builds the same databases. It had a `core_clk` tree with a mean insertion
@@ -97,8 +106,8 @@ It runs `signoff run signoff/fdm.toml --only lock,design,bench,mutants,coverage`
 through placement at 14 threads and `make check-floorplan`, then `signoff run --early` on the placed
 database and the own checks (`make check-bumps`, `check-slvt`, `scan-shift`, `reset-xcheck`,
 `prove-framer-part`, `check-eco`). Each own check and the floorplan check also run on a bad input
-from `tests/cases/`, where they must fail. It ends with `ci: N passed, M failed` (16 steps). A dry
-run of fe8e393 on a clean clone took 17 min (`runs/ci_time.rst`, `runs/ci_runs.rst`).
+from `tests/cases/`, where they must fail. It ends with `ci: N passed, M failed` (16 steps). Dry
+runs of fe8e393 and e408160 on clean clones took 17 min each (`runs/ci_time.rst`, `runs/ci_runs.rst`).
 
 `make signoff` rebuilds both revisions to GDS, runs `signoff run --record` on both configurations
 and every own check, and fails if any step failed (`build/signoff/steps.txt`). Stages: `make synth`,
