@@ -54,7 +54,7 @@ Closed:
 
 Open:
 - Release 1.1 misses two aims of its tree: skew at SS, 43.6 ps against 40, and `clock_power_mw`, 5.90 against 5.8 mW. Run `skew1` traced the skew to routing, which moves whole gate groups by up to 16 ps against the placement estimate that the tree was balanced on, and made two more routed attempts. Attempt 3 meets every aim of the tree: the repair stage balances the gate groups again on the extracted wires, the tree has no load cells, and a second repair pass mends hold left by the first pass's route (skew 31.7 ps, clock power 5.59 mW, 118.8 mW in all; setup +11.9 ps, hold +2.7 ps; sign-off of power, clocks, slack and routing only) (`runs/skew1.rst`, `runs/clock_tree.rst`). Main carries that flow since e408160, so main no longer builds release 1.1; a release from it needs one `make signoff` and the release runs. The goals on skew and clock power stay at release 1.0's figures until then.
-- The repair stage could leave a net without its wire after `repair_timing` tried and undid a change there (found in `skew1`; release 1.1 and attempt 2 have no such net). Since e408160 it routes such nets again.
+- The repair stage could leave a net without its wire after `repair_timing` tried and undid a change there (found in `skew1`; release 1.1 and attempt 2 have no such net). Since e408160 it routes such nets again; no release is built with that yet.
 - Hold at FF has 0.18 ps of margin in both revisions (3.0 ps in release 1.0).
 - The flow's stock final report (`6_finish.rpt`) reads the SPEF once for two corners, and its SDC keeps the port budgets' reference register chosen on placement estimates, so its figures differ from sign-off's; traced on release 1.0, and not used for sign-off (`runs/final_report.rst`).
 - The repair stage reroutes every net of a cell whose pins changed nets, more than it needs (`runs/route8.rst`).
