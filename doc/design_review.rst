@@ -189,7 +189,9 @@ design plan, section "Verification".
        moved) were set on 34,500 cells, under both allowances of the release
        1.1 base.
      - run ``route10`` (``make check-eco``: limits 1,037 and 1,729 from
-       34,581 base cells)
+       34,581 base cells); run ``skew1``, attempt 3, whose tree without load
+       cells has a base of 34,306 cells (limits 1,029 and 1,715), for which
+       the goals are now 1,026 and 1,710
    * - R18
      - A tree whose clock power is cut by removing padding alone. In run
        ``cts5`` at a fixed activity, the leaf clusters and the buffer masters

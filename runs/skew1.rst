@@ -330,6 +330,35 @@ margin:
 
 Its final database has no routed net without a wire.
 
+The 943 ps revision on attempt 3
+--------------------------------
+
+``make eco NUM_CORES=12`` on attempt 3's last base (21:12 to 21:31), with
+the repair stage of e408160:
+
+::
+
+   Timing as routed, func mode (ps, core_clk at 943 ps)
+     slow        -25.1        -58.6        5.1          0.0
+   ECO: 954 clock cells and 957 clock nets held
+   ECO: 0 cells added (round limit 1029), SLVT 5.9% of 34306 cells (limit 32%)
+   Changes: 0 cells added, 2 resized, 2 threshold swaps, 0 moved (largest 0.00 um )
+   Routing: wires of 0 nets taken out, 8 nets found without their wire, 16 nets to route
+   Timing after repair, func mode (ps, core_clk at 943 ps)
+     slow          3.4          0.0        5.1          0.0
+     typ          97.1          0.0        7.6          0.0
+     fast        145.3          0.0        3.3          0.0
+
+The round's ``repair_timing`` left eight nets without their wire, and the
+repair stage routed them with the four that it changed; the ECO database
+has no routed net without a wire. ``make check-eco``: added 0 (limit 1,029),
+removed 0, resized 4, moved 0 (limit 1,715), ECO CHECK PASSED. ``signoff run
+signoff/fdm_eco.toml --only slack,clocks,routing`` (twelve jobs): all three
+pass, setup +3.4 ps and hold +2.7 ps. Since the base of this tree has fewer
+cells than release 1.1's (34,306 against 34,581), the ECO configuration's
+goals on added and moved cells are now set on 34,200 cells (1,026 and
+1,710), under both allowances of this base.
+
 What is left
 ------------
 
@@ -337,7 +366,7 @@ Attempt 3 is not a release: main at e408160 and after carries its flow, and
 release 1.1 remains fe8e393 as built by ``route10``. A release with these
 figures needs one ``make signoff`` of main from an empty build folder and
 the release runs; until then the goals on skew and clock power in
-``signoff/fdm.toml`` stay at release 1.0's figures. Not checked here: the
-ECO revision on attempt 3's base, deck, LVS and IR drop on it, and the
+``signoff/fdm.toml`` stay at release 1.0's figures. Not checked here: deck, LVS,
+IR drop, function and the rest of sign-off on either revision of attempt 3, and the
 surviving groups outside the 5 ps window (nine in attempt 3), which the
 balance cannot reach with BUFx2 of three thresholds.

@@ -29,18 +29,19 @@ vars = { SIGNOFF_MODE = "shift" }
 figure = "period_ns"
 max = 0.943
 
-# 3% and 5% of the release 1.1 base, counted as sign-off counts (taps, fill
-# and decaps left out). The base is built in the same run as this revision,
-# so the count is taken from below: run cts5's global-route database of the
-# 1.1 tree holds 34,567 such cells, the repair stage of route9 added 29, and
-# the goals are set on 34,500. make check-eco counts the actual base.
+# 3% and 5% of the base, counted as sign-off counts (taps, fill and decaps
+# left out). The base is built in the same run as this revision, so the
+# count is taken from below. Release 1.1's base had 34,581 such cells (run
+# route10), and the tree without load cells has fewer: the ECO round of run
+# skew1's attempt 3 counted 34,306 cells in its base. The goals are set on
+# 34,200. make check-eco counts the actual base.
 [[goal]]
 figure = "cells_added"
-max = 1035
+max = 1026
 
 [[goal]]
 figure = "cells_moved"
-max = 1725
+max = 1710
 
 # POWER
 # The workload runs core_clk at the revision's 943 ps, and so axi_clk at
