@@ -12,22 +12,22 @@ gds = "build/fdm/final.gds"
 # CLOCK NETWORK
 # No figure of the core_clk network may be worse than release 1.0's (run
 # route9): mean insertion delay 397.3 ps and skew 48.6 ps at SS, clock
-# network power 6.84 mW and block power 120.2 mW in the workload. A goal is
-# tightened to release 1.1's aim once a routed 1.1 meets it: mean insertion
-# delay at most 330 ps (run route10: 303.4 ps). Skew (aim 40 ps) and clock
-# power (aim 5.8 mW) stay at release 1.0's figures until an attempt meets
-# them (runs/clock_tree.rst); block power's aim, below 120.2 mW, is the bar.
+# network power 6.84 mW and block power 120.2 mW in the workload. The goals
+# are release 1.1's aims: mean insertion delay at most 330 ps, skew at most
+# 40 ps and clock network power at most 5.8 mW. Run skew1's attempt 3, whose
+# flow this is, read 301.4 ps, 31.7 ps and 5.59 mW (record of run skew1). Block
+# power's aim, below 120.2 mW, is the bar.
 [[goal]]
 figure = "clock_latency_ns"
 max = 0.330
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 0.0486
+max = 0.040
 
 [[goal]]
 figure = "clock_power_mw"
-max = 6.84
+max = 5.8
 
 [[goal]]
 figure = "power_mw"
