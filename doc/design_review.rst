@@ -1,8 +1,8 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had only the
-requirements and the plan. A second reading of the plan against the
+The architecture was reviewed before design work against the requirements and
+the plan alone. A second reading of the plan against the
 requirements, with nothing run, later raised R13 to R15, and the clock-tree
 work of release 1.1 raised R16 to R18 from its runs. Each finding below
 comes with the case that showed it. The design plan carries every fix, and the last column names the test or
@@ -173,11 +173,12 @@ design plan, section "Verification".
        nets (faster than estimated) and some gates' nets (slower); since
        e408160 the repair stage balances the gate groups again on the
        extracted wires before it repairs hold, and a second pass mends hold
-       misses that its route leaves. Not yet in a release; the margin at FF
-       of release 1.1 is listed as a weakness.
+       misses that its route leaves. Release 1.2 is built so: skew 31.7 ps
+       at SS and 31.6 at FF, hold +2.7 ps at FF at sign-off.
      - run ``route10`` (sign-off hold at FF, clock report at SS and FF),
        run ``cts5`` (skew at the clock-tree stage), run ``skew1`` (attempts
-       2 and 3: skew at SS and FF, hold at every corner)
+       2 and 3: skew at SS and FF, hold at every corner), run ``route11``
+       (release 1.2: sign-off and clock report)
    * - R17
      - The ECO allowances of 3% added and 5% moved cells, kept as fixed counts
        from release 1.0's base (35,685 cells: 1,070 and 1,784) while release
@@ -191,7 +192,8 @@ design plan, section "Verification".
      - run ``route10`` (``make check-eco``: limits 1,037 and 1,729 from
        34,581 base cells); run ``skew1``, attempt 3, whose tree without load
        cells has a base of 34,306 cells (limits 1,029 and 1,715), for which
-       the goals are now 1,026 and 1,710
+       the goals are now 1,026 and 1,710; run ``route11`` (release 1.2:
+       ``make check-eco`` counted 34,306 base cells, 0 added, 0 moved)
    * - R18
      - A tree whose clock power is cut by removing padding alone. In run
        ``cts5`` at a fixed activity, the leaf clusters and the buffer masters
@@ -203,6 +205,8 @@ design plan, section "Verification".
      - The tree of release 1.1 takes its leaf clusters, gate master and pin
        buffers from ``cts5``'s measurements, and pads with BUFx2. Its routed
        ``clock_power_mw`` is 5.90 against release 1.0's 6.84, above the aim
-       of 5.8.
+       of 5.8. Release 1.2's tree also leaves out the tree builder's load
+       cells (152 in release 1.1), and reads 5.59 mW.
      - run ``cts5`` (variants W1, X1, V5, Y2, Z1), run ``route10``
-       (``clock_power_mw``)
+       (``clock_power_mw``), run ``route11`` (``clock_power_mw`` of release
+       1.2)

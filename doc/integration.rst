@@ -130,9 +130,9 @@ Insertion delay and skew
 A top budgets each clock's insertion delay into its own tree and its
 port timing. The figures below are the clock report's on the final database
 of the base revision, in ps: the least, mean and largest latency over the
-register clock pins (SRAMs left out), and their spread. Release 1.1 is run
-``route10``; release 1.0 is run ``route9``, whose ``axi_clk`` was not
-reported.
+register clock pins (SRAMs left out), and their spread. Release 1.2 is run
+``route11``, release 1.1 run ``route10`` and release 1.0 run ``route9``,
+whose ``axi_clk`` was not reported.
 
 .. list-table::
    :header-rows: 1
@@ -140,73 +140,79 @@ reported.
    * - clock
      - corner
      - registers
-     - release 1.1 min / mean / max
-     - 1.1 skew
-     - release 1.0 min / mean / max
-     - 1.0 skew
+     - release 1.2 min / mean / max
+     - 1.2 skew
+     - release 1.1 mean / skew
+     - release 1.0 mean / skew
    * - ``core_clk``
      - SS
      - 6,896
-     - 284.6 / 303.4 / 328.2
-     - 43.6
-     - 374.8 / 397.3 / 423.5
-     - 48.6
+     - 285.7 / 301.4 / 317.4
+     - 31.7
+     - 303.4 / 43.6
+     - 397.3 / 48.6
    * - ``core_clk``
      - FF
      - 6,896
-     - 174.8 / 185.6 / 203.8
-     - 29.0
-     - 209.6 / 227.6 / 256.9
-     - 47.3
+     - 170.8 / 184.4 / 202.3
+     - 31.6
+     - 185.6 / 29.0
+     - 227.6 / 47.3
    * - ``rx_clk``
      - SS
      - 1,301
-     - 205.3 / 210.7 / 226.2
-     - 20.9
-     - 195.6 / 206.8 / 225.0
-     - 29.5
+     - 205.3 / 214.6 / 225.7
+     - 20.4
+     - 210.7 / 20.9
+     - 206.8 / 29.5
    * - ``rx_clk``
      - FF
      - 1,301
-     - 121.3 / 126.5 / 145.7
-     - 24.4
-     - 111.2 / 119.8 / 136.5
-     - 25.3
+     - 123.4 / 127.6 / 144.4
+     - 21.0
+     - 126.5 / 24.4
+     - 119.8 / 25.3
    * - ``axi_clk``
      - SS
      - 98
-     - 84.1 / 86.6 / 89.1
-     - 5.0
+     - 82.1 / 85.6 / 89.5
+     - 7.4
+     - 86.6 / 5.0
      - not reported
-     -
    * - ``axi_clk``
      - FF
      - 98
-     - 49.8 / 52.3 / 54.8
-     - 4.9
+     - 48.6 / 51.7 / 55.0
+     - 6.4
+     - 52.3 / 4.9
      - not reported
-     -
 
-The 943 ps revision keeps its base's tree in both releases. Its sign-off
-run reads the same ``core_clk`` mean latency and skew as the base's (release
-1.1: 303.4 and 43.6 ps at SS; release 1.0: skew 48.7 ps at SS), and the
-clock arrivals that sign-off records for each clock and corner equal the
-base's. At TT, sign-off's mean arrivals in release 1.1 are 228.0 ps on
-``core_clk``, 157.0 ps on ``rx_clk`` and 64.5 ps on ``axi_clk``.
+The 943 ps revision keeps its base's tree in every release. Its sign-off
+run reads the same ``core_clk`` mean latency and skew as the base's
+(release 1.2: 301.4 and 31.7 ps at SS; release 1.1: 303.4 and 43.6 ps;
+release 1.0: skew 48.7 ps). The clock arrivals that sign-off records for
+each clock and corner equal the base's, but for ``core_clk`` in release
+1.2, which is up to 0.001 ps earlier (the ECO round changed four cells;
+which of them moves the clock was not traced). At TT, sign-off's mean
+arrivals in release 1.2 are 226.4 ps on ``core_clk``, 159.0 ps on
+``rx_clk`` and 63.8 ps on ``axi_clk``.
 
-What changed from release 1.0, for a top:
+What changed from release 1.1, for a top:
 
-- ``core_clk`` arrives about 94 ps earlier at SS and 42 ps earlier at FF,
-  and its spread is smaller at both corners. The block's input and output
-  budgets count from the mean arrival (section "Port budgets"), so a top
-  that balanced its own registers to release 1.0's insertion delay must
-  balance again to the figures above.
-- ``rx_clk`` arrives 4 to 7 ps later with less spread; ``axi_clk`` was
-  first reported in release 1.1.
-- Each clock port now drives one BUFx16f placed at its pin, which takes
-  the wire to the tree's root. The port's load is that buffer's input.
-- Port-register skew, worst over every clock and corner, is 19.9 ps
-  (release 1.0: 19.8 ps), against the specification's 5% of the period.
+- ``core_clk`` arrives 2.0 ps earlier at SS and 1.2 ps earlier at FF, and
+  its spread at SS falls from 43.6 to 31.7 ps; at FF it rises from 29.0 to
+  31.6 ps. The repair stage now brings each clock gate's registers back to
+  the ungated registers on the extracted wires.
+- ``rx_clk`` arrives 3.9 ps later at SS and 1.1 ps later at FF, with less
+  spread; ``axi_clk`` 0.6 to 1.0 ps earlier, with 2.4 ps more spread at SS.
+- The block's input and output budgets count from the mean arrival
+  (section "Port budgets"), so a top balanced to release 1.1 moves by these
+  few picoseconds; one balanced to release 1.0 moves by about 96 ps on
+  ``core_clk`` at SS.
+- Each clock port drives one BUFx16f placed at its pin, as in release 1.1.
+  The port's load is that buffer's input.
+- Port-register skew, worst over every clock and corner, is 18.0 ps
+  (release 1.1: 19.9 ps), against the specification's 5% of the period.
 
 Resets
 ------

@@ -139,20 +139,21 @@ The hold buffers that the tree calls for, the clock network's power and the
 insertion delay that the chip's clock plan takes all follow from this tree.
 Its design and the variants it was chosen from are in run ``cts5``.
 
-Routed in release 1.1 (run ``route10``), the ``core_clk`` tree has a mean
-insertion delay of 303.4 ps at SS and 185.6 ps at FF, with 43.6 and 29.0 ps
-of skew, and calls for 686 hold buffers. The skew at SS is over the aim of
-40 ps, and the tree's share of the clock power (``clock_power_mw`` 5.90) is
-over the aim of 5.8 mW; both are open (``runs/clock_tree.rst``).
+Routed in release 1.1 (run ``route10``), the ``core_clk`` tree had a mean
+insertion delay of 303.4 ps at SS, with 43.6 ps of skew and 5.90 mW of
+clock network power, over the aims of 40 ps and 5.8 mW. Run ``skew1`` found
+that routing moves whole gate groups against the ungated registers, and the
+flow of release 1.2 changes the tree in two ways: the tree builder adds no
+load cells, and the repair stage first brings each gate group back to
+within 5 ps of its clock's ungated registers on the extracted wires, by the
+threshold of the BUFx2 that drives the gate alone, one more BUFx2, or that
+buffer's removal. A second repair pass then gives a delay cell to each
+endpoint that the first pass's route left under the hold margin.
 
-Since e408160 the flow changes the tree in two ways, from run ``skew1``,
-which found that routing moves whole gate groups against the ungated
-registers: the tree builder adds no load cells, and the repair stage first
-brings each gate group back to within 5 ps of its clock's ungated registers
-on the extracted wires, by the threshold of the BUFx2 that drives the gate
-alone, one more BUFx2, or that buffer's removal. A second repair pass then
-gives a delay cell to each endpoint that the first pass's route left under
-the hold margin. No release is built with these yet.
+Routed in release 1.2 (run ``route11``), the ``core_clk`` tree has a mean
+insertion delay of 301.4 ps at SS and 184.4 ps at FF, with 31.7 and 31.6 ps
+of skew, 5.59 mW of clock network power, and calls for 670 hold buffers and
+3 delay cells. It meets every aim set for it (``runs/clock_tree.rst``).
 
 Every crossing is one of these:
 
@@ -417,10 +418,10 @@ more than 10 um. Instances are counted as the sign-off command counts them:
 every cell with logic pins, tie cells included, and no taps, fill or decaps,
 which are inserted again around each edit. ``make check-eco`` takes the count
 from the base database it is given. The goals in the ECO configuration are
-set from the base that the ECO starts from: release 1.1's base is built in
-the same run as its ECO revision, so they are set on 34,500 cells, below the
-34,567 that its tree's global-route database holds (run ``cts5``), at most
-1,035 added and 1,725 moved.
+set from the base that the ECO starts from. The base is built in the same
+run as its ECO revision, so they are set below the base's count: on 34,200
+cells for release 1.2, whose base has 34,306 (run ``route11``), at most
+1,026 added and 1,710 moved.
 
 RTL freeze
 ----------

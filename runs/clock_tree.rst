@@ -1,5 +1,5 @@
-The core_clk tree before and after release 1.1
-===============================================
+The core_clk tree in releases 1.0, 1.1 and 1.2
+==============================================
 
 ``core_clk`` clocks 6,896 registers behind one root, 99 clock gates and 13
 SRAM clock pins. This record compares the structure of its routed tree
@@ -48,15 +48,17 @@ Figures
 Latency is at the register clock pins on extracted wires (mean of early and
 late arrival, SRAMs left out). Every other row holds at any corner. The 1.1
 column is run ``route10``: its sign-off figures, and ``make clock-report`` on
-a rebuild of its base in this folder's run ``skew1`` (the same commit's
-stages at the same twelve threads, whose clock report reads ``route10``'s
-latency table to the tenth of a picosecond, and whose sign-off of power and
-clocks reads the same ``clock_power_mw`` and skew). The 943 ps revision of
-each release keeps its base's tree: in release 1.1, ``make check-eco``,
-which compares the clock cells with the base's, passed, and its sign-off
-reads the same ``core_clk`` latency and skew as the
-base (303.4 and 43.6 ps at SS), with ``clock_power_mw`` 6.01 and
-``power_mw`` 120.9 at 943 ps.
+a rebuild of its base in run ``skew1`` (the same commit's stages at the same
+twelve threads, whose clock report reads ``route10``'s latency table to the
+tenth of a picosecond, and whose sign-off of power and clocks reads the same
+``clock_power_mw`` and skew). The 1.2 column is run ``route11``: its
+sign-off figures and the clock report that its own ``make signoff`` wrote
+(``route11.rst``). The 943 ps revision of each release keeps its base's
+tree: ``make check-eco``, which compares the clock cells with the base's,
+passed, and its sign-off reads the same ``core_clk`` latency and skew as the
+base (release 1.1: 303.4 and 43.6 ps at SS, ``clock_power_mw`` 6.01 and
+``power_mw`` 120.9 at 943 ps; release 1.2: 301.4 and 31.7 ps, 5.69 and
+120.5 mW).
 
 .. list-table::
    :header-rows: 1
@@ -64,105 +66,132 @@ base (303.4 and 43.6 ps at SS), with ``clock_power_mw`` 6.01 and
    * - ``core_clk`` figure
      - 1.0 (``route9``)
      - 1.1 (``route10``)
-     - aim or bar of release 1.1
+     - 1.2 (``route11``)
+     - aim or bar of the tree, and 1.2 against it
    * - insertion delay at SS, min / mean / max (ps)
      - 374.8 / 397.3 / 423.5
      - 284.6 / 303.4 / 328.2
+     - 285.7 / 301.4 / 317.4
      - mean at most 330: met
    * - skew at SS (ps)
      - 48.6
      - 43.6
-     - at most 40: missed
+     - 31.7
+     - at most 40: met
    * - insertion delay at FF, min / mean / max (ps)
      - 209.6 / 227.6 / 256.9
      - 174.8 / 185.6 / 203.8
+     - 170.8 / 184.4 / 202.3
      - 
    * - skew at FF (ps)
      - 47.3
      - 29.0
+     - 31.6
      - at most 40: met
    * - ``clock_power_mw``, sign-off, TT workload
      - 6.84
      - 5.90
-     - at most 5.8: missed
+     - 5.59
+     - at most 5.8: met
    * - ``power_mw``, sign-off, TT workload
      - 120.2
      - 119.2
+     - 118.8
      - below 120.2: met
    * - hold WNS at FF, sign-off (ps)
      - +3.0
      - +0.18
+     - +2.7
      - bar: 0 or better, met
    * - tree cells by master
      - 847: BUFx12f_L 660, BUFx4_L 61, BUFx8_L 26, BUFx16f_SL 1, ICGx1_R 99
      - 705: BUFx12f_L 447, BUFx2_L 132, BUFx8_L 26, BUFx16f_L 1, ICGx4_L 99
+     - 721: BUFx12f_L 446, BUFx2_L 114, BUFx2_SL 26, BUFx2_R 9, BUFx8_L 26,
+       BUFx16f_L 1, ICGx4_L 99
      - 
    * - load cells of the tree builder, no clock pin below
      - 341
      - 152
+     - 0
      - 
    * - delay buffers of the tree builder (``delaybuf_*``)
      - 35 (41 in the database, 6 on ``rx_clk``)
      - 27 (31, 4 on ``rx_clk``)
+     - 26 (30, 4 on ``rx_clk``)
      - 
    * - balance buffers (``clkbuf_skew_*``)
      - 61 (62 in the database, 1 on ``rx_clk``)
      - 132 BUFx2 (148, 16 on ``rx_clk``)
+     - 147 BUFx2 (163, 16 on ``rx_clk``)
      - 
    * - leaf-net split buffers (``clkbuf_split_*``)
      - 1
+     - 3 (11, 8 on ``rx_clk``)
      - 3 (11, 8 on ``rx_clk``)
      - 
    * - SRAM clock buffers (``clkbuf_sram_*``)
      - 26, a tap and a pin buffer for each of 13 pins
      - 26, as in 1.0
+     - 26, as in 1.0
      - 
    * - root chain to the ungated registers
      - 9 BUFx12f: ``delaybuf_27_core_clk`` to ``delaybuf_34_core_clk`` and ``clkbuf_regs_0_core_clk``
+     - none
      - none
      - none, or at most four with a reason: met
    * - root chain to the gated registers
      - none (``clkbuf_0_core_clk`` branches at once)
      - none
+     - none
      - 
    * - levels to the ungated registers
      - 14
      - 11, the port buffer included
+     - 11
      - 
    * - levels to the 256-register gates (shared buffer 8, crossbar 2)
      - 9 to 11
+     - 9 to 10
      - 9 to 10
      - 
    * - levels to the 248-register window gates (2)
      - 10 to 12
      - 9 to 10
+     - 10
      - 
    * - levels to the 64-register window quarter gates (8)
      - 11 to 12
      - 9 to 11
+     - 10 to 11
      - 
    * - levels to the 27-register descriptor-queue gates (79)
      - 12 to 15
+     - 9 to 11
      - 9 to 11
      - 
    * - levels to the SRAM clock pins (13)
      - 9 to 12
      - 5 to 9
+     - 5 to 9
      - 
    * - hold buffers
      - 1,455: HB4xp67_R 1,372, BUFx2_R 78, HB1xp67_R 5
      - 686: HB4xp67_R 656, BUFx2_R 21, HB1xp67_R 9
+     - 670: HB4xp67_R 638, BUFx2_R 28, HB1xp67_R 4; and 3 delay cells of
+       the second repair pass
      - fewer than 1.0: met
    * - clock pins per tree cell
      - 8.2 (6,909 pins, 847 cells)
      - 9.8 (6,909 pins, 705 cells)
+     - 9.6 (6,909 pins, 721 cells)
      - 
 
-Release 1.1 meets the aims of latency, skew at FF, root chain, hold
-buffers and block power, and misses two: skew at SS (43.6 ps) and clock
-power (5.90 mW). Run ``skew1`` made the second and third routed attempts
-at them (``skew1.rst``), each with a sign-off of power, clocks and slack on
-its final database:
+Release 1.1 met the aims of latency, skew at FF, root chain, hold buffers
+and block power, and missed two: skew at SS (43.6 ps) and clock power (5.90
+mW). Run ``skew1`` made the second and third routed attempts at them
+(``skew1.rst``), each with a sign-off of power, clocks and slack on its
+final database, and release 1.2 is attempt 3 built again by one ``make
+signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -171,31 +200,40 @@ its final database:
      - attempt 1, release 1.1 (``route10``)
      - attempt 2: gate groups balanced again on the routed wires
      - attempt 3: attempt 2, tree without load cells, second hold pass
+     - release 1.2 (``route11``), attempt 3's flow
    * - skew at SS at most 40 ps
      - 43.6
      - 35.3
+     - 31.7
      - 31.7
    * - ``clock_power_mw`` at most 5.8
      - 5.90
      - 5.91
      - 5.59
+     - 5.59
    * - mean insertion delay at most 330 ps
      - 303.4
      - 307.4
+     - 301.4
      - 301.4
    * - skew at FF at most 40 ps
      - 29.0
      - 26.7
      - 31.6
+     - 31.6
    * - hold buffers fewer than 1,455
      - 686
      - 689
      - 670
+     - 670 (and 3 delay cells)
 
-Attempt 3 meets every aim, and the bars that its partial sign-off covers
-(setup +11.9 ps, hold +2.7 ps, routing, clock slew). Main carries its flow
-since e408160; no release is built with it yet, so release 1.1's figures
-above stand for the release.
+Release 1.2 meets every aim of the tree, and every bar: it is signed off in
+both revisions (``route11.rst``). Its skew at FF is 2.6 ps above release
+1.1's, still under the aim and 15.7 ps under release 1.0's. The goals in
+``signoff/fdm.toml`` are the aims since 5787441 (latency at most 330 ps,
+skew at most 40 ps, ``clock_power_mw`` at most 5.8), and the base of
+release 1.2 passes them (goals 7 of 7). The ECO configuration sets no clock
+goal; its revision reads 5.69 mW of clock power at 943 ps.
 
 The root chain is the one that run ``cts4`` traced: eight BUFx12f from the
 balancer, then the register tree's root buffer, which drives only the next

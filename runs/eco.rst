@@ -3,8 +3,11 @@ ECO rounds to 943 ps
 
 Each round runs the repair stage with ``eco/eco_round.tcl`` as its edit on
 the database of the round before, under ``eco/fdm_eco.sdc`` (``core_clk`` at
-943 ps). Three bases have been taken to 943 ps:
+943 ps). Four bases have been taken to 943 ps:
 
+- run ``route11``, one uninterrupted ``make signoff`` of 5787441, the base
+  of release 1.2 (``route11.rst``). Its round is in the section "Round 1 on
+  route11";
 - run ``route10``, one uninterrupted ``make signoff`` of fe8e393, the base
   of release 1.1 with its new clock tree (``route10.rst``). Its round is in
   the section "Round 1 on route10";
@@ -16,6 +19,38 @@ the database of the round before, under ``eco/fdm_eco.sdc`` (``core_clk`` at
 - run ``route6`` after the fourth attempt of its repair stage (025d657),
   signed off in ``signoff_route6.rst``; the table and the sections after it
   are that round.
+
+Round 1 on route11
+------------------
+
+``make eco`` in the ``make signoff`` of run ``route11`` (twelve threads,
+23:06 to 23:25 with the final stage and the ECO checks) on the base of
+release 1.2:
+
+::
+
+   Timing as routed, func mode (ps, core_clk at 943 ps)
+     slow        -25.1        -58.6        5.1          0.0
+   ECO: 0 cells added (round limit 1029), SLVT 5.9% of 34306 cells (limit 32%)
+   Changes: 0 cells added, 2 resized, 2 threshold swaps, 0 moved (largest 0.00 um )
+   Timing after repair, func mode (ps, core_clk at 943 ps)
+     slow          3.4          0.0        5.1          0.0
+     typ          97.1          0.0        7.6          0.0
+     fast        145.3          0.0        3.3          0.0
+
+The round repeats the one on run ``skew1``'s attempt 3 line for line
+(``skew1.rst``). Two resizes and two threshold swaps mend the five setup
+endpoints, without a buffer; its incremental route took 9 minutes.
+
+``make check-eco`` counted 34,306 base cells: added 0, removed 0, resized
+4, moved 0, within the allowances counted from this base (1,029 added and
+1,715 moved). The ECO configuration's goals of 1,026 and 1,710 were set on
+34,200 cells before the run and lie under both. ``make check-slvt`` (5.9%)
+and ``make scan-shift`` passed on the ECO database. ``signoff run
+signoff/fdm_eco.toml --record`` in the same run: SIGNOFF PASS (28 passed),
+setup +3.4 ps at SS, hold +2.7 ps at FF, IR 1.83% / 2.40%, 120.5 mW,
+31,026 stock deck markers. Its ``core_clk`` latency and skew are the
+base's to 0.001 ps (301.4 and 31.7 ps at SS).
 
 Round 1 on route10
 ------------------

@@ -273,6 +273,18 @@ something is beside this file, with the run time of ``make signoff``
      - 
      - 
      - ``skew1.rst``
+   * - ``route11``
+     - 5787441, one ``make signoff`` from an empty build folder
+     - GDS of both revisions, the whole sign-off run of each: SIGNOFF PASS
+     - +11.9 (sign-off, SS)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 0 (526,889 um at global route)
+     - 0 router markers after five passes, and 0 after each of the repair
+       stage's two routes
+     - 34,306
+     - 5,624.9 (cells, sign-off)
+     - ``route11.rst``, ``clock_tree.rst``
    * - ``drt1``
      - global-route database of ``route6`` (73f4892)
      - first 30% of the first router pass on copies with parts of the grid
@@ -331,3 +343,8 @@ What the runs decided
   the tree in attempt 3 (skew 31.7 ps, clock power 5.59 mW). A hold pass
   that called ``repair_timing`` left a net without its wire; the repair
   stage now routes such nets again (``skew1.rst``).
+- ``route11``: one uninterrupted ``make signoff`` of 5787441 built release
+  1.2 with attempt 3's flow, read attempt 3's figures again and signed off
+  both revisions. Its tree meets every aim: skew 31.7 ps at SS and 31.6 at
+  FF, ``clock_power_mw`` 5.59, mean insertion delay 301.4 ps
+  (``route11.rst``, ``clock_tree.rst``).

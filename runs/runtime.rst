@@ -1,8 +1,16 @@
 Run time of make signoff
 ========================
 
-One ``make signoff`` must fit about four hours. Run ``route10``, the build
-of release 1.1, one ``make signoff NUM_CORES=12`` of fe8e393 from an empty
+One ``make signoff`` must fit about four hours. Run ``route11``, the build
+of release 1.2, one ``make signoff NUM_CORES=12`` of 5787441 from an empty
+``build/``, took 1 h 47 min (21:50:44 to 23:37:34, from the log and the
+output files' times; it was not run under ``/usr/bin/time``, so no peak
+resident set was read). Beside it ran a CI dry run, a three-job sign-off of
+another database and the pictures (``route11.rst``). Each stage took about
+half of ``route10``'s time; the machine was not the same, and the
+difference was not traced further.
+
+Run ``route10``, the build of release 1.1, one ``make signoff NUM_CORES=12`` of fe8e393 from an empty
 ``build/`` with nothing else running, took 3 h 08 min (``/usr/bin/time``
 3:08:11 elapsed, peak resident set 25.6 GB); its stages are in the table
 below and in ``route10.rst``. The faster detailed route (30 against 38 min)
@@ -27,54 +35,67 @@ sharing (``route8`` ran in two invocations, so its time is a sum).
    :header-rows: 1
 
    * - stage
+     - ``route11``
      - ``route10``
      - ``route9``
      - ``route8``
    * - synthesis, floorplan, placement
+     - 9 min
      - 14 min
      - 20 min
      - 19 min
    * - clock tree
+     - 4 min
      - 7 min
      - 8 min
      - 6 min
    * - global route
+     - 3 min
      - 5 min
      - 6 min
      - 5 min
    * - detailed route and fill
+     - 16 min
      - 32 min
      - 41 min
      - 37 min
    * - repair stage (incremental route 20, 27 and 29 min)
+     - 24 min (two passes, their routes 10 and 9 min)
      - 31 min
      - 36 min
      - 33 min
    * - final stage and GDS
+     - 4 min
      - 8 min
      - 8 min
      - 7 min
    * - sign-off run of the base
+     - 9 min
      - 18 min
      - 21 min
      - 17 min
    * - own checks and views of the base
+     - 7 min
      - 13 min
      - 15 min
      - 13 min
    * - ECO round (its route 16, 30 and 28 min), final stage, ECO checks
+     - 19 min (its route 9 min)
      - 36 min
      - 54 min
      - 46 min
    * - sign-off run of the ECO revision
+     - 9 min
      - 17 min
      - 27 min
      - 22 min
    * - views of the ECO revision
+     - 3 min
      - 6 min
      - 5 min
      - 7 min
    * - total
+     - 1 h 47 min
      - 3 h 08 min
      - 4 h 00 min
      - 3 h 37 min

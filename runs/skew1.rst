@@ -1,5 +1,5 @@
 Run skew1: where routing adds skew to the release 1.1 tree, and two more attempts
-================================================================================
+=================================================================================
 
 Release 1.1 (run ``route10``) misses two aims of its ``core_clk`` tree:
 skew at SS, 43.6 ps against at most 40, and ``clock_power_mw``, 5.90 mW
@@ -260,10 +260,15 @@ The repair stage's balance, from its log:
    a3: Routed clock balance: rx_clk ungated registers at 233.2 ps, worst group 9.7 ps off before, 4.8 after, 0 groups still outside
    a3: Routed clock balance: 60 balance buffers given another master, 2 added, 15 removed
 
-The groups still outside the window are descriptor-queue gates that are
-late by 6 to 9 ps with their balance buffer at its fastest threshold, where
-taking the buffer out would make them earlier by more than that, and two
-early groups in attempt 2 where no change lands them nearer.
+The groups still outside the window are gates that are late by 5.4 to 9.4
+ps with their balance buffer at its fastest threshold, where taking the
+buffer out would make them earlier by more than that, and early groups
+where no change lands them nearer. Read again from the same lines of run
+``route11``, which repeats attempt 3: seven of attempt 3's nine are
+descriptor-queue gates, one is the shared buffer's ``u_gate_read_b_even``,
+and one, ``gen_entry[18]`` of the descriptor queue, is 9.5 ps early once
+its pad was removed. An earlier version of this record called all nine
+descriptor-queue gates, late by 6 to 9 ps.
 
 Attempt 2 meets the skew aim at SS and keeps every other figure of release
 1.1 within a few tenths; its setup slack falls from +7.5 to +3.2 ps (the
@@ -272,7 +277,9 @@ and 31.6 at FF, ``clock_power_mw`` 5.59 (18% under release 1.0's 6.84),
 118.8 mW in all, mean latency 301.4 ps, 670 hold buffers and no root chain;
 its sign-off groups ``slack``, ``routing``, ``power`` and ``clocks`` pass,
 with setup +11.9 ps and hold +2.7 ps. The rest of sign-off (deck, LVS,
-IR drop, function and the ECO revision) was not run on it.
+IR drop, function and the ECO revision) was not run on it. Run
+``route11`` built this flow again from an empty build folder and signed
+off both revisions with every check (``route11.rst``).
 
 Attempt 3's first run, with the repair stage of the second attempt alone,
 read the same skew and power but missed hold at one endpoint: the scan
