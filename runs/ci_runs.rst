@@ -63,6 +63,10 @@ flow run at the same time, so the dry runs below say what shared it.
      - 16 of 16 passed
      - the ``make signoff`` of ``route11`` at twelve threads, from its
        synthesis to its clock tree, CI at priority 10 with ``HOME`` empty
+   * - f871587
+     - 11 min (23:55)
+     - 16 of 16 passed
+     - nothing, ``HOME`` empty
 
 The times of 88e5f0d to 2a1a1c5 were read again from the clean clones'
 logs and build folders (first and last file written). That of 2b4c85b is
