@@ -223,8 +223,24 @@ The three other HB* cells are the second pass's delay cells
 ``rx_clk`` is the leaf buffer ``clkbuf_leaf_8_clkbuf_port_rx_clk_net_regs``,
 whose output net has no load. A query of the database found it in release
 1.1's final database too (a rebuild of ``route10``'s stages), so it does not
-come from this flow's changes. Its source was not traced; it costs one
-buffer's switching on ``rx_clk`` and no timing.
+come from this flow's changes. It costs one buffer's switching on
+``rx_clk`` and no timing.
+
+Its source, traced after the run in a scratch copy of the clock-tree stage
+on this run's placement, with ``flow/cts_finish.tcl`` printing the net's
+loads before each of its sections and in each round of the long-leaf split:
+the net had 21 registers after the tree builder, and the split of long leaf
+nets emptied it. Its registers kept reading clock slew over the split's
+limit, so the net was cut in every one of the five rounds, 21 to 10, 5, 2
+and 1 registers, and in the last round the far half of one register was
+that register (``u_phy_input.lane_valid[0]``), which went to a buffer of its
+own. The split places each new buffer at its registers' centre and leaves
+the first buffer where the tree builder put it, so the slew at the near
+registers does not fall. The scratch stage ran at eight threads; its log
+differs from the run's only in the probe's lines, the thread count and the
+times, and gives its database the same checksum as the run's. The split is not changed in this
+release; moving the first buffer to its remaining registers, or leaving a
+net of one register alone, would mend it.
 
 The aims of the tree against these figures are in ``clock_tree.rst``.
 

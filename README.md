@@ -56,7 +56,7 @@ Closed:
 Open:
 - Nine `core_clk` gate groups stay outside the routed balance's 5 ps window: eight 5.4 to 9.4 ps late (seven of the descriptor queue, one of the shared buffer) and one descriptor-queue group 9.5 ps early once its pad was removed. The steps of a BUFx2 of three thresholds are too coarse for them (`runs/route11.rst`, `runs/skew1.rst`).
 - `rx_clk` arrives later than in release 1.0: mean insertion delay 214.6 ps at SS and 127.6 ps at FF, against 206.8 and 119.8 (release 1.1: 210.7 and 126.5), while its skew fell from 29.5 to 20.4 ps at SS. The releases' tree work judged the `core_clk` figures against release 1.0; this `rx_clk` figure is worse and stays listed (`doc/integration.rst`).
-- One `rx_clk` leaf buffer drives a net with no load, in releases 1.1 and 1.2; its source was not traced (`runs/route11.rst`).
+- One `rx_clk` leaf buffer drives a net with no load, in releases 1.1 and 1.2: the clock-tree stage's split of long leaf nets halved its net in each of five rounds and in the last moved its one register to a new buffer, since the first buffer stays where the tree builder put it (`runs/route11.rst`). The split is unchanged.
 - Hold at FF has 2.7 ps of margin in both revisions (3.0 ps in release 1.0, 0.18 ps in release 1.1).
 - The flow's stock final report (`6_finish.rpt`) reads the SPEF once for two corners, and its SDC keeps the port budgets' reference register chosen on placement estimates, so its figures differ from sign-off's; traced on release 1.0, and not used for sign-off (`runs/final_report.rst`).
 - The repair stage reroutes every net of a cell whose pins changed nets, more than it needs (`runs/route8.rst`).
