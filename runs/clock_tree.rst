@@ -235,6 +235,36 @@ skew at most 40 ps, ``clock_power_mw`` at most 5.8), and the base of
 release 1.2 passes them (goals 7 of 7). The ECO configuration sets no clock
 goal; its revision reads 5.69 mW of clock power at 943 ps.
 
+The tree ships twice, in the 980 ps base and in the 943 ps revision, which
+keeps it. The revision's sign-off figures at 943 ps (``report.json`` of
+``fdm_eco`` in each release's run; 1.0's from its ``runs/signoff.csv`` at
+2a1a1c5 and the integration notes, whose release did not record the clock
+power of the revision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 943 ps revision
+     - 1.0 (``route9``)
+     - 1.1 (``route10``)
+     - 1.2 (``route11``)
+   * - ``core_clk`` mean insertion delay / skew at SS (ps)
+     - skew 48.7; mean not recorded
+     - 303.4 / 43.6
+     - 301.4 / 31.7
+   * - ``clock_power_mw``, TT workload at 943 ps
+     - not recorded
+     - 6.01
+     - 5.69
+   * - ``power_mw``, TT workload at 943 ps
+     - 121.9
+     - 120.9
+     - 120.5
+   * - setup WNS at SS / hold WNS at FF (ps)
+     - +4.5 / +3.0
+     - +5.1 / +0.18
+     - +3.4 / +2.7
+
 The root chain is the one that run ``cts4`` traced: eight BUFx12f from the
 balancer, then the register tree's root buffer, which drives only the next
 BUFx12f besides four SRAM taps. Delay buffers also sit below the root on

@@ -66,7 +66,8 @@ Open:
 ## Release
 
 **Release 1.2** is build commit 5787441 as built by run `route11`: one `make signoff NUM_CORES=12`
-from an empty `build/`, 1 h 47 min, all 14 steps passed. Release commit 801d615 adds only records,
+from an empty `build/`, 1 h 47 min beside a CI dry run, a three-job sign-off of another database and
+the pictures (`runs/runtime.rst`), all 14 steps passed. Release commit 801d615 adds only records,
 and its seven stage hashes equal the run's stamps. `signoff run --release` from a clean clone of
 801d615 on the run's databases, seven jobs each, side by side:
 
