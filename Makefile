@@ -15,7 +15,7 @@ ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 # section of flow/config.mk plus the sections that name no stage.
 synth_files     = $(RTL) constraints/fdm.sdc
 floorplan_files = flow/floorplan_size.tcl flow/scan_replace.tcl flow/macro_query.tcl flow/macro_place.tcl flow/pdn.tcl
-place_files     = flow/scan_stitch.tcl flow/pin_place.tcl flow/macro_query.tcl flow/pin_access.tcl flow/supply_connect.tcl
+place_files     = flow/scan_stitch.tcl flow/spare_place.tcl flow/pin_place.tcl flow/macro_query.tcl flow/pin_access.tcl flow/supply_connect.tcl
 cts_files       = flow/pin_access.tcl flow/cts_prepare.tcl flow/cts_finish.tcl constraints/fdm.sdc
 route_files     = flow/pin_access.tcl flow/route_layers.tcl
 repair_files    = flow/route_repair.tcl flow/clock_balance.tcl flow/hold_round.tcl flow/pin_access.tcl flow/route_layers.tcl constraints/fdm.sdc
@@ -58,7 +58,9 @@ $(eval $(call stage,final,repair,FINISHING,do-finish do-gds,6_final.odb:final.od
 # CI
 # The check must also be seen to fail on a bad input:
 #   make check-floorplan CONFIG=tests/cases/bad_floorplan.mk
+#   make check-floorplan FLOORPLAN_EDIT=tests/cases/spares_removed.tcl
 CONFIG ?= flow/config.mk
+FLOORPLAN_EDIT ?=
 
 .PHONY: ci ci-flow check-floorplan
 ci:
@@ -69,7 +71,8 @@ ci-flow: place
 
 check-floorplan:
 	$(ORFS) DESIGN_CONFIG=$(abspath $(CONFIG)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan FLOORPLAN_ODB=$(OUT)/floorplan.odb PLACED_ODB=$(OUT)/placed.odb
+	  RUN_LOG_NAME_STEM=check_floorplan FLOORPLAN_ODB=$(OUT)/floorplan.odb PLACED_ODB=$(OUT)/placed.odb \
+	  FLOORPLAN_EDIT=$(if $(FLOORPLAN_EDIT),$(abspath $(FLOORPLAN_EDIT)))
 
 .PHONY: clean
 clean:

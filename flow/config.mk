@@ -70,6 +70,7 @@ export PLACE_DENSITY                 = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spare_place.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/pin_access.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/supply_connect.tcl
@@ -77,6 +78,22 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/supply_connect.tcl
 # Repair aims at 80% of each slew limit: the extracted wires of run route2 took
 # the scan_en tree 3% past its limit at 12 clock-gate pins.
 export SLEW_MARGIN = 20
+
+# Spare groups for metal-only changes (doc/plan.rst, "Spare cells"). LVT,
+# as most of the logic; AO22 with an inverter serves as the 2:1 mux, which
+# the library lacks.
+export FDM_SPARE_GROUP = INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+                         AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
+                         AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
+export FDM_SPARE_TIE           = TIELOx1_ASAP7_75t_L
+export FDM_SPARE_TILE          = 30
+export FDM_SPARE_MIN_CELLS     = 20
+export FDM_SPARE_REACH         = 24
+export FDM_SPARE_CONTROL_SHARE = 60
+export FDM_SPARE_CONTROL       = u_register_file.* u_back_end.u_descriptor_queue.* u_back_end.u_slot_allocator.* \
+                                 u_back_end.u_header_parse.* u_back_end.u_route_table.* u_back_end.u_read_port.* \
+                                 u_front_end_core.u_framer.* u_axi_* u_core_link_control.* u_rx_link_control.*
+export FDM_SPARE_CHANNEL       = u_front_end_core.u_crossbar_* u_front_end_core.u_window_* u_front_end_core.u_destripe_*
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

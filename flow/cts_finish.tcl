@@ -107,7 +107,8 @@ if {[info exists ::env(FDM_GATE_DIRECT)] && $::env(FDM_GATE_DIRECT)} {
 # corner, beyond the specification's 60. Such a net is cut in two by location
 # while a register on it is above FDM_LEAF_SLEW_LIMIT at the slow corner. The
 # far half gets a driver of its own, fed from the same net as the first, so
-# its registers stay at the same depth of the tree.
+# its registers stay at the same depth of the tree. A net left with one
+# register cannot be halved, so its driver is moved to the register instead.
 set slew_limit $::env(FDM_LEAF_SLEW_LIMIT)
 for {set round 0} {$round < 5} {incr round} {
   set long_nets [dict create]
@@ -124,6 +125,12 @@ for {set round 0} {$round < 5} {incr round} {
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend sinks [concat [lrange [$iterm getAvgXY] 1 2] [list $iterm]] }
+    }
+    if {[llength $sinks] == 1} {
+      $driver setLocation {*}[lrange [lindex $sinks 0] 0 1]
+      $driver setPlacementStatus PLACED
+      incr count
+      continue
     }
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]

@@ -34,6 +34,9 @@ set edge_strip 16.0
 set top_signal_layer M7
 set side_of_prefix {phy_ south rx_ south switch_ north core_ north axi_ east scan_ west}
 set first_stage_patterns {*_sync.stage_1*}
+set spare_share_low 1.0
+set spare_share_high 2.0
+set spare_reach 24.0
 
 # SETTINGS
 check [expr {$::env(MAX_ROUTING_LAYER) eq $top_signal_layer}] \
@@ -60,6 +63,10 @@ odb::dbDatabase_destroy $floorplan
 read_db $::env(PLACED_ODB)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set block [ord::get_db_block]
+if {[info exists ::env(FLOORPLAN_EDIT)] && $::env(FLOORPLAN_EDIT) ne ""} {
+  puts "Edit before the checks: $::env(FLOORPLAN_EDIT)"
+  source $::env(FLOORPLAN_EDIT)
+}
 
 # Every object query of the constraints must find something.
 set ::unmatched {}
@@ -369,6 +376,55 @@ check [expr {![llength $mixed]}] "every chain holds flops of its own clock only[
 check [expr {![llength $bad_ends]}] "no chain ends on a synchronizer first stage[named $bad_ends]"
 set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
 check [expr {[dict size $on_chain] == $scan_flops}] "every scan flop is on a chain ([dict size $on_chain] of $scan_flops)"
+
+# SPARES
+# For each spare function, the farthest any logic cell lies from the nearest
+# spare of that function. Tie cells of the groups are not functions.
+set spare_sites [dict create]
+set logic_sites {}
+set spare_area 0.0
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set site [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+    if {![string match TIE* [$master getName]]} { dict lappend spare_sites [$master getName] $site }
+  } else {
+    set logic_area [expr {$logic_area + $cell_area}]
+    lappend logic_sites [concat $site [list [$inst getName]]]
+  }
+}
+set spare_share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0}]
+check [expr {$spare_share >= $spare_share_low && $spare_share <= $spare_share_high}] \
+  [format "spare cells %.1f um2, %.2f%% of the logic cells' area (target %.1f to %.1f%%)" \
+    [expr {$spare_area / pow([$block getDefUnits], 2)}] $spare_share $spare_share_low $spare_share_high]
+set reach_dbu [expr {$spare_reach * [$block getDefUnits]}]
+set far_functions {}
+set reach_figures {}
+dict for {function sites} $spare_sites {
+  set worst 0.0
+  set worst_cell ""
+  foreach logic $logic_sites {
+    lassign $logic x y name
+    set nearest inf
+    foreach site $sites {
+      set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $name
+    }
+  }
+  lappend reach_figures [format "%s %d at %.1f" [lindex [split $function _] 0] [llength $sites] [micron [expr {round($worst)}]]]
+  if {$worst > $reach_dbu} { lappend far_functions [format "%s (%.1f um from %s)" $function [micron [expr {round($worst)}]] $worst_cell] }
+}
+check [expr {[dict size $spare_sites] > 0 && ![llength $far_functions]}] \
+  "every logic cell within $spare_reach um of a spare of each function ([join $reach_figures {, }])[named $far_functions]"
 
 puts [expr {$failed ? "CHECK FAILED: $failed" : "CHECK PASSED"}]
 exit [expr {$failed ? 1 : 0}]

@@ -51,6 +51,7 @@ grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "$LOGS/early.log" || true
 step bump_array make check-bumps
 step bump_check_rejects_stale_file rejects "BUMPS CHECK FAILED" make check-bumps BUMPS_FILE=tests/cases/stale_bumps.toml
 step floorplan_check_rejects_bad_input rejects "FAIL: signal routing ends at M7" make check-floorplan CONFIG=tests/cases/bad_floorplan.mk
+step floorplan_check_rejects_spare_gap rejects "FAIL: every logic cell within" make check-floorplan FLOORPLAN_EDIT=tests/cases/spares_removed.tcl
 step slvt_share make check-slvt
 step slvt_check_rejects_low_limit rejects "SLVT CHECK FAILED: SLVT share" make check-slvt SLVT_LIMIT=5
 step scan_shift make scan-shift
