@@ -55,12 +55,48 @@ $(eval $(call stage,repair,route,REPAIR,run RUN_SCRIPT=$(CURDIR)/flow/route_repa
   ROUTE_EDIT_TCL=$(CURDIR)/flow/hold_round.tcl ROUTED_ODB=$(RESULTS)/5_route.odb REPAIRED_ODB=$(RESULTS)/5_route.odb,5_route.odb:repaired.odb))
 $(eval $(call stage,final,repair,FINISHING,do-finish do-gds,6_final.odb:final.odb 6_final.v:final.v 6_final.gds:final.gds))
 
+# STAGES BEYOND THE BASE
+# The timing ECO, the patched synthesis and the two metal-only changes are
+# stamped the same way, so that a release check covers all four databases.
+# $(1) stage, $(2) stage before or empty, $(3) config section, $(4) make target
+eco_files       = eco/eco_round.tcl eco/fdm_eco.sdc constraints/fdm.sdc flow/route_repair.tcl flow/pin_access.tcl \
+                  flow/route_layers.tcl mk/eco.mk
+fix_synth_files = $(RTL) eco/fix.patch constraints/fdm.sdc mk/fix.mk
+fix_files       = eco/fix_edit.tcl flow/metal_fix.tcl flow/metal_fix_splice.py mk/metal_fix.mk
+fix_base_files  = $(fix_files) constraints/fdm.sdc
+fix_eco_files   = $(fix_files) eco/fdm_eco.sdc
+
+define later_stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(STAMPS)
+	@hash=$$$$(scripts/stage_hash.sh '$(3)' $(if $(2),$(STAMPS)/$(2),/dev/null) $($(1)_files)) || exit 1; \
+	if [ "$$$$hash" = "$$$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): up to date ($$$$hash)"; \
+	else \
+	  echo "$(1): running ($$$$hash)" && rm -f $(STAMPS)/$(1) && \
+	  $(MAKE) --no-print-directory $(4) && \
+	  echo $$$$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+$(eval $(call later_stage,eco,final,REPAIR,eco-rounds))
+$(eval $(call later_stage,fix_synth,,SYNTHESIS,fix-synth-run))
+$(eval $(call later_stage,fix_base,final,ROUTING,metal-fix FIX_REV=base))
+$(eval $(call later_stage,fix_eco,eco,ROUTING,metal-fix FIX_REV=eco))
+
 # CI
 # The check must also be seen to fail on a bad input:
 #   make check-floorplan CONFIG=tests/cases/bad_floorplan.mk
 #   make check-floorplan FLOORPLAN_EDIT=tests/cases/spares_removed.tcl
 CONFIG ?= flow/config.mk
 FLOORPLAN_EDIT ?=
+PLACED_ODB ?= $(OUT)/placed.odb
+
+# Checks that run for several databases side by side in make signoff keep
+# their folders and logs apart by CHECK_TAG.
+CHECK_TAG ?=
+TAG_SUFFIX = $(if $(CHECK_TAG),_$(CHECK_TAG))
 
 .PHONY: ci ci-flow check-floorplan
 ci:
@@ -71,7 +107,7 @@ ci-flow: place
 
 check-floorplan:
 	$(ORFS) DESIGN_CONFIG=$(abspath $(CONFIG)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan FLOORPLAN_ODB=$(OUT)/floorplan.odb PLACED_ODB=$(OUT)/placed.odb \
+	  RUN_LOG_NAME_STEM=check_floorplan$(TAG_SUFFIX) FLOORPLAN_ODB=$(OUT)/floorplan.odb PLACED_ODB=$(abspath $(PLACED_ODB)) \
 	  FLOORPLAN_EDIT=$(if $(FLOORPLAN_EDIT),$(abspath $(FLOORPLAN_EDIT)))
 
 .PHONY: clean
@@ -83,11 +119,13 @@ clean:
 #   make reset-xcheck RESET_XCHECK_ARGS=+skip_reset=core
 #   make check-slvt SLVT_LIMIT=5
 RESET_XCHECK_ARGS ?=
+RESET_XCHECK_DESIGN ?= design.json
 SLVT_ODB ?= $(OUT)/placed.odb
 
 .PHONY: reset-xcheck check-slvt
 reset-xcheck:
-	RESET_XCHECK_DIR=$(WORK)/reset_xcheck scripts/reset_xcheck.sh $(RESET_XCHECK_ARGS)
+	RESET_XCHECK_DIR=$(WORK)/reset_xcheck$(TAG_SUFFIX) RESET_XCHECK_DESIGN=$(RESET_XCHECK_DESIGN) \
+	  scripts/reset_xcheck.sh $(RESET_XCHECK_ARGS)
 
 check-slvt:
 	SLVT_ODB=$(abspath $(SLVT_ODB)) openroad -no_init -no_splash -threads 1 -exit scripts/check_slvt.tcl
@@ -106,7 +144,7 @@ SCAN_EDIT ?=
 
 .PHONY: scan-shift
 scan-shift:
-	SCAN_SHIFT_DIR=$(WORK)/scan_shift scripts/scan_shift.sh $(abspath $(SCAN_ODB)) $(SCAN_EDIT)
+	SCAN_SHIFT_DIR=$(WORK)/scan_shift$(TAG_SUFFIX) scripts/scan_shift.sh $(abspath $(SCAN_ODB)) $(SCAN_EDIT)
 
 # SUPPLY FEED POINTS
 # The bump array in signoff/fdm.bumps.toml follows the M9 straps of the
@@ -157,4 +195,4 @@ signoff: final
 	$(call signoff_step,views eco,$(MAKE) views REV=eco) \
 	cat $(SIGNOFF_LOG); exit $$failed
 
-include mk/eco.mk mk/views.mk mk/pictures.mk
+include mk/eco.mk mk/views.mk mk/pictures.mk mk/fix.mk

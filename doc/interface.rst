@@ -18,7 +18,7 @@ Clocks and resets
      - period
      - domain
    * - ``core_clk``
-     - 980 ps (1.02 GHz), 943 ps in the ECO revision
+     - 980 ps (1.02 GHz), 943 ps in the ECO revisions
      - everything behind the lane buffers' read ports
    * - ``rx_clk``
      - 1,000 ps, asynchronous to ``core_clk``
@@ -235,9 +235,9 @@ The route table holds 4,096 entries of 8 bits, indexed by the DPID. Entry bits:
 ``[7]`` valid, ``[6:5]`` stored and read back but unused, ``[4:0]`` egress port.
 A 256B flit takes the entry of its DPID. A 68B flit takes ``ROUTE_68B``. A flit
 whose entry or ``ROUTE_68B`` has valid = 0 is still stored and delivered, with
-``switch_desc_route_valid`` = 0 and the port field from the entry, and it counts
-in ``ROUTE_MISSES``. The table is not cleared by any reset, and an entry that was
-never written reads an undefined value.
+``switch_desc_route_valid`` = 0 and the port field that section `Revisions`_
+gives, and it counts in ``ROUTE_MISSES``. The table is not cleared by any reset,
+and an entry that was never written reads an undefined value.
 
 Shared buffer and slots
 -----------------------
@@ -333,7 +333,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x46444D31
+     - 0x46444D31, or 0x46444D32 in the fix revisions (section `Revisions`_)
    * - 0x004
      - ``STATUS``
      - RO
@@ -479,3 +479,41 @@ Modes
 The functional mode holds ``scan_en`` at 0. The scan shift mode holds it at 1
 and runs all three clocks at 100 MHz. Every flop is on a scan chain of its own
 clock domain, and every clock gate passes the clock while ``scan_en`` is 1.
+
+Revisions
+---------
+
+Four revisions are built. The fix revisions carry a change for the next switch
+stepping and differ from the base revisions only in the ``ID`` value and in the
+port field of a route miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``core_clk``
+     - ``ID``
+     - ``switch_desc_port`` on a route miss
+   * - ``fdm``
+     - 980 ps
+     - 0x46444D31
+     - port field of the entry or of ``ROUTE_68B``
+   * - ``fdm_eco``
+     - 943 ps
+     - 0x46444D31
+     - port field of the entry or of ``ROUTE_68B``
+   * - ``fdm_fix``
+     - 980 ps
+     - 0x46444D32
+     - 0
+   * - ``fdm_eco_fix``
+     - 943 ps
+     - 0x46444D32
+     - 0
+
+In the fix revisions ``switch_desc_port`` is 0 whenever
+``switch_desc_route_valid`` is 0, so every miss from a written entry or from
+``ROUTE_68B`` gives port 0. An entry that was never written is undefined in all
+eight bits, valid included, so a flit that takes it may be delivered as a hit
+or as a miss in every revision. Software must therefore write every entry that
+it can receive before traffic starts.

@@ -111,6 +111,7 @@ foreach key [lsort [dict keys $tiles]] {
 # placement legalizes it with the rest. Every input is tied low by the group's
 # own tie cell, and dont-touch keeps repair from using or removing any of it.
 set index 0
+set spare_groups {}
 set spare_area 0
 set spare_cells 0
 foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
@@ -135,11 +136,18 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
     incr x [[$inst getMaster] getWidth]
     set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
     incr spare_cells
   }
+  lappend spare_groups $tie_net $members
+}
+
+# The supplies are joined before dont-touch is set, since global_connect
+# passes over dont-touch cells.
+global_connect
+foreach {tie_net members} $spare_groups {
+  foreach inst $members { $inst setDoNotTouch 1 }
   $tie_net setDoNotTouch 1
 }
 

@@ -13,10 +13,7 @@ ECO_LAST    := $(if $(filter 0,$(ECO_ROUNDS)),$(ECO_DIR)/base,$(ECO_DIR)/round_$
 ECO_FLOW     = $(ORFS) WORK_HOME=$(ECO_DIR)/orfs FLOW_VARIANT=eco FDM_SDC=$(CURDIR)/eco/fdm_eco.sdc \
                RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl
 
-.PHONY: eco eco-rounds eco-check
-eco: final
-	$(MAKE) --no-print-directory eco-rounds
-
+.PHONY: eco-rounds eco-check
 eco-rounds:
 	mkdir -p $(ECO_OUT) $(ECO_RESULTS)
 	cp $(OUT)/final.odb $(ECO_DIR)/base.odb

@@ -19,22 +19,23 @@ check-eco:
 # writes it, below the latency table.
 CLOCK_ODB ?= $(OUT)/routed.odb
 CLOCK_SDC ?= constraints/fdm.sdc
-CLOCK_DIR  = $(WORK)/clock_report
+CLOCK_DIR  = $(WORK)/clock_report$(TAG_SUFFIX)
+CLOCK_TEXT = $(WORK)/clock_report$(TAG_SUFFIX).txt
 CLOCK_RUN  = CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=$(abspath $(CLOCK_SDC)) \
              CLOCK_DIR=$(CLOCK_DIR) CLOCK_ROOT=$(CURDIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
 
 .PHONY: clock-report
 clock-report:
-	rm -rf $(CLOCK_DIR) $(WORK)/clock_report.txt
-	CLOCK_CORNER=SS $(CLOCK_RUN) CORNER=WC RUN_LOG_NAME_STEM=clock_report_ss
-	CLOCK_CORNER=FF $(CLOCK_RUN) CORNER=BC RUN_LOG_NAME_STEM=clock_report_ff
+	rm -rf $(CLOCK_DIR) $(CLOCK_TEXT)
+	CLOCK_CORNER=SS $(CLOCK_RUN) CORNER=WC RUN_LOG_NAME_STEM=clock_report_ss$(TAG_SUFFIX)
+	CLOCK_CORNER=FF $(CLOCK_RUN) CORNER=BC RUN_LOG_NAME_STEM=clock_report_ff$(TAG_SUFFIX)
 	@test -s $(CLOCK_DIR)/structure.txt || { echo "CLOCK REPORT FAILED: no tree structure from the SS run"; exit 1; }
 	@{ printf '%-9s %-6s %6s %8s %8s %8s %8s\n' clock corner sinks 'min ps' 'mean ps' 'max ps' 'skew ps'; \
-	   cat $(CLOCK_DIR)/SS.txt $(CLOCK_DIR)/FF.txt && echo && cat $(CLOCK_DIR)/structure.txt; } > $(WORK)/clock_report.txt
-	@cat $(WORK)/clock_report.txt
+	   cat $(CLOCK_DIR)/SS.txt $(CLOCK_DIR)/FF.txt && echo && cat $(CLOCK_DIR)/structure.txt; } > $(CLOCK_TEXT)
+	@cat $(CLOCK_TEXT)
 
 # HAND-OFF VIEWS
-# make views REV=base or REV=eco writes every view of that revision's final
+# make views REV=base, eco, base_fix or eco_fix writes every view of that
 # database to $(WORK)/views/REV/.
 REV ?= base
 
@@ -44,6 +45,12 @@ VIEWS_SDC_base = constraints/fdm.sdc
 VIEWS_ODB_eco  = $(WORK)/eco/fdm_eco/final.odb
 VIEWS_GDS_eco  = $(WORK)/eco/fdm_eco/final.gds
 VIEWS_SDC_eco  = eco/fdm_eco.sdc
+VIEWS_ODB_base_fix = $(WORK)/fix/base/final.odb
+VIEWS_GDS_base_fix = $(WORK)/fix/base/final.gds
+VIEWS_SDC_base_fix = constraints/fdm.sdc
+VIEWS_ODB_eco_fix  = $(WORK)/fix/eco/final.odb
+VIEWS_GDS_eco_fix  = $(WORK)/fix/eco/final.gds
+VIEWS_SDC_eco_fix  = eco/fdm_eco.sdc
 
 VIEWS_ODB ?= $(VIEWS_ODB_$(REV))
 VIEWS_GDS ?= $(VIEWS_GDS_$(REV))
@@ -60,7 +67,7 @@ VIEWS_SDC_COPY = $(VIEWS_DIR)/build/sdc
 
 .PHONY: views
 views:
-	@test -n "$(VIEWS_ODB)" || { echo "VIEWS FAILED: REV is base or eco"; exit 1; }
+	@test -n "$(VIEWS_ODB)" || { echo "VIEWS FAILED: REV is base, eco, base_fix or eco_fix"; exit 1; }
 	@test -f $(VIEWS_ODB) || { echo "VIEWS FAILED: no database $(VIEWS_ODB)"; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "VIEWS FAILED: no GDS $(VIEWS_GDS)"; exit 1; }
 	@test -f $(VIEWS_SDC) || { echo "VIEWS FAILED: no SDC $(VIEWS_SDC)"; exit 1; }

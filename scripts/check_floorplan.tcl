@@ -36,7 +36,7 @@ set side_of_prefix {phy_ south rx_ south switch_ north core_ north axi_ east sca
 set first_stage_patterns {*_sync.stage_1*}
 set spare_share_low 1.0
 set spare_share_high 2.0
-set spare_reach 24.0
+set spare_reach 30.0
 
 # SETTINGS
 check [expr {$::env(MAX_ROUTING_LAYER) eq $top_signal_layer}] \

@@ -8,7 +8,8 @@ OUT=${RESET_XCHECK_DIR:-build/reset_xcheck}
 mkdir -p "$OUT"
 
 # BUILD
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "${RESET_XCHECK_DESIGN:-design.json}")
 iverilog -g2012 -s reset_xcheck_tb -o "$OUT/reset_xcheck.vvp" \
     "${rtl[@]}" models/*.v tests/reset_xcheck_tb.v
 

@@ -8,6 +8,7 @@ foreach tie [$block getInsts] {
   set group [string range [$tie getName] 0 end-4]
   foreach inst [$block getInsts] {
     if {[string match ${group}_* [$inst getName]]} {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
       incr removed
     }
