@@ -167,32 +167,57 @@ check-bumps: floorplan
 	fi
 
 # SIGN-OFF
-# Rebuilds every stage of both revisions to GDS, then runs the sign-off
-# command on each and every own check. Every step runs; the target fails if
-# any of them failed, and the summary lists each step's result.
-SIGNOFF_LOG = $(WORK)/signoff/steps.txt
+# Rebuilds every stage to GDS, then signs off the four revisions in three
+# groups side by side: the base, the timing ECO with its metal-only change,
+# and the patched synthesis with the base's metal-only change. Every step
+# runs; the target fails if any of them failed, and the summary lists each
+# step's result. Each group's tools take GROUP_CORES threads.
+SIGNOFF_LOG  = $(WORK)/signoff/steps.txt
+GROUP_CORES ?= 5
+SIGNOFF_RUN  = signoff run --record -j $(GROUP_CORES)
+GROUP_MAKE   = $(MAKE) --no-print-directory NUM_CORES=$(GROUP_CORES)
+ECO_ODB_FINAL = $(WORK)/eco/fdm_eco/final.odb
 
 define signoff_step
-echo "== $(1)"; if $(2); then echo "$(1): passed" >> $(SIGNOFF_LOG); else echo "$(1): FAILED" >> $(SIGNOFF_LOG); failed=1; fi;
+echo "== $(1)"; if $(2); then echo "$(1): passed" >> $(SIGNOFF_LOG); else echo "$(1): FAILED" >> $(SIGNOFF_LOG); fi;
+endef
+
+define fix_checks
+$(call signoff_step,clock-compare $(1),$(GROUP_MAKE) clock-compare CHECK_TAG=$(1)_fix CLOCK_START_ODB=$(2) CLOCK_FIX_ODB=$(WORK)/fix/$(1)/final.odb CLOCK_SDC=$(3)) \
+$(call signoff_step,check-floorplan $(1)_fix,$(GROUP_MAKE) check-floorplan CHECK_TAG=$(1)_fix PLACED_ODB=$(WORK)/fix/$(1)/final.odb) \
+$(call signoff_step,check-slvt $(1)_fix,$(GROUP_MAKE) check-slvt SLVT_ODB=$(WORK)/fix/$(1)/final.odb) \
+$(call signoff_step,scan-shift $(1)_fix,$(GROUP_MAKE) scan-shift CHECK_TAG=$(1)_fix SCAN_ODB=$(WORK)/fix/$(1)/final.odb) \
+$(call signoff_step,views $(1)_fix,$(GROUP_MAKE) views REV=$(1)_fix)
 endef
 
 .PHONY: signoff
 signoff: final
-	@mkdir -p $(WORK)/signoff && rm -f $(SIGNOFF_LOG); failed=0; \
-	$(call signoff_step,signoff fdm,signoff run signoff/fdm.toml --record -j $(NUM_CORES) --out $(WORK)/signoff/fdm) \
-	$(call signoff_step,check-bumps,$(MAKE) check-bumps) \
-	$(call signoff_step,check-floorplan,$(MAKE) check-floorplan) \
-	$(call signoff_step,check-slvt base,$(MAKE) check-slvt SLVT_ODB=$(OUT)/final.odb) \
-	$(call signoff_step,reset-xcheck,$(MAKE) reset-xcheck) \
-	$(call signoff_step,scan-shift base,$(MAKE) scan-shift SCAN_ODB=$(OUT)/final.odb) \
-	$(call signoff_step,clock-report,$(MAKE) clock-report CLOCK_ODB=$(OUT)/final.odb) \
-	$(call signoff_step,views base,$(MAKE) views REV=base) \
-	$(call signoff_step,eco,$(MAKE) eco) \
-	$(call signoff_step,check-eco,$(MAKE) check-eco) \
-	$(call signoff_step,check-slvt eco,$(MAKE) check-slvt SLVT_ODB=$(WORK)/eco/fdm_eco/final.odb) \
-	$(call signoff_step,scan-shift eco,$(MAKE) scan-shift SCAN_ODB=$(WORK)/eco/fdm_eco/final.odb) \
-	$(call signoff_step,signoff fdm_eco,signoff run signoff/fdm_eco.toml --record -j $(NUM_CORES) --out $(WORK)/signoff/fdm_eco) \
-	$(call signoff_step,views eco,$(MAKE) views REV=eco) \
-	cat $(SIGNOFF_LOG); exit $$failed
+	@mkdir -p $(WORK)/signoff && rm -f $(SIGNOFF_LOG); \
+	{ $(call signoff_step,signoff fdm,$(SIGNOFF_RUN) signoff/fdm.toml --out $(WORK)/signoff/fdm) \
+	  $(call signoff_step,check-bumps,$(GROUP_MAKE) check-bumps) \
+	  $(call signoff_step,check-floorplan,$(GROUP_MAKE) check-floorplan) \
+	  $(call signoff_step,check-slvt base,$(GROUP_MAKE) check-slvt SLVT_ODB=$(OUT)/final.odb) \
+	  $(call signoff_step,reset-xcheck,$(GROUP_MAKE) reset-xcheck) \
+	  $(call signoff_step,scan-shift base,$(GROUP_MAKE) scan-shift SCAN_ODB=$(OUT)/final.odb) \
+	  $(call signoff_step,clock-report,$(GROUP_MAKE) clock-report CLOCK_ODB=$(OUT)/final.odb) \
+	  $(call signoff_step,views base,$(GROUP_MAKE) views REV=base) \
+	} > $(WORK)/signoff/group_base.log 2>&1 & \
+	{ $(call signoff_step,eco,$(GROUP_MAKE) eco) \
+	  $(call signoff_step,check-eco,$(GROUP_MAKE) check-eco) \
+	  $(call signoff_step,check-slvt eco,$(GROUP_MAKE) check-slvt SLVT_ODB=$(ECO_ODB_FINAL)) \
+	  $(call signoff_step,scan-shift eco,$(GROUP_MAKE) scan-shift CHECK_TAG=eco SCAN_ODB=$(ECO_ODB_FINAL)) \
+	  $(call signoff_step,fix eco,$(GROUP_MAKE) fix_eco) \
+	  $(call signoff_step,signoff fdm_eco,$(SIGNOFF_RUN) signoff/fdm_eco.toml --out $(WORK)/signoff/fdm_eco) \
+	  $(call signoff_step,views eco,$(GROUP_MAKE) views REV=eco) \
+	  $(call signoff_step,signoff fdm_eco_fix,$(SIGNOFF_RUN) signoff/fdm_eco_fix.toml --out $(WORK)/signoff/fdm_eco_fix) \
+	  $(call fix_checks,eco,$(ECO_ODB_FINAL),eco/fdm_eco.sdc) \
+	} > $(WORK)/signoff/group_eco.log 2>&1 & \
+	{ $(call signoff_step,fix synthesis,$(GROUP_MAKE) fix_synth) \
+	  $(call signoff_step,fix base,$(GROUP_MAKE) fix_base) \
+	  $(call signoff_step,reset-xcheck fix,$(GROUP_MAKE) reset-xcheck CHECK_TAG=fix RESET_XCHECK_DESIGN=$(WORK)/fix/source/design.json) \
+	  $(call signoff_step,signoff fdm_fix,$(SIGNOFF_RUN) signoff/fdm_fix.toml --out $(WORK)/signoff/fdm_fix) \
+	  $(call fix_checks,base,$(OUT)/final.odb,constraints/fdm.sdc) \
+	} > $(WORK)/signoff/group_fix.log 2>&1 & \
+	wait; cat $(SIGNOFF_LOG); ! grep -q FAILED $(SIGNOFF_LOG)
 
 include mk/eco.mk mk/views.mk mk/pictures.mk mk/fix.mk

@@ -423,6 +423,77 @@ run as its ECO revision, so they are set below the base's count: on 34,200
 cells for release 1.2, whose base has 34,306 (run ``route11``), at most
 1,026 added and 1,710 moved.
 
+Spare cells
+~~~~~~~~~~~
+
+A production block is handed over with free gates in its base layers, so that
+a later functional change needs new metal and via masks only. The mix follows
+the changes that a metal fix in this block is likely to take: a mask or a
+forced bit on a register's input (AND2, OR2, or NAND2 and NOR2 with an
+inverter), a new decode term (NAND2 and NOR2), an extra term in an and-or
+input (AOI22, OAI21), a 2:1 select (AO22 with an inverter, since the library
+has no mux), a parity or compare bit (XOR2), and a buffer for a longer wire.
+Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+   * - ``INVx2``
+     - 2
+     - 0.117
+   * - ``BUFx2``
+     - 1
+     - 0.073
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2 each
+     - 0.700
+   * - ``AOI22x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``
+     - 1 each
+     - 0.568
+   * - ``TIELOx1``, which ties every input of the group
+     - 1
+     - 0.044
+
+That is 15 gates and 1.50 um2 a group. The gates are LVT, the threshold of
+most of the logic, so a spare on a path times like the gate it stands for. The
+sizes are x1 and x2 because the flow bars the smaller ones, and the two-input
+cells at x2 drive the nets that a register's fan-out gives. No spare flop is
+placed: the change of release 1.3 needs none, and a spare flop kept
+dont-touch would stop the tree builder, while one left free would be taken by
+repair.
+
+``flow/spare_place.tcl`` places the groups right after global placement, on a
+grid of 30 um tiles over the placed logic:
+
+- a tile with fewer than 20 cells gets no group;
+- a tile whose registers are at least 60% control logic (register file,
+  descriptor queue, slot allocator, header parse, route table, read port,
+  framer, AXI and link control) gets two groups, one at the centre of each
+  half of its cells;
+- a tile whose registers are more than half crossbar, beat window or destripe
+  gets a group only on every other tile, because that channel is the most
+  congested part of the block (``route11``);
+- every other tile gets one group at the centre of its cells;
+- then every tile that still has a cell beyond 24 um of all groups gets one.
+
+Each group is dropped as a row at its site, its supplies are joined, its cells
+and tie net are marked dont-touch so that repair neither uses nor removes them,
+and detailed placement legalizes it with the rest. The budget is 1% to 2% of
+the placed standard-cell area. Run ``spare1`` placed 63 groups (13 control
+tiles with two, 21 other tiles, 5 channel tiles with 4 skipped, and 11 edge
+tiles), 1,008 cells and 91.9 um2, which is 1.72% of the 5,341 um2 of logic
+cells after placement. Spares are counted apart from the function's cells in
+the cell count and in the README.
+
+The floorplan check gives, for each spare function, the greatest distance
+from a placed logic cell to the nearest free spare of that function, and fails
+above 30 um. A spare is free while its inputs are on its group's tie net. In
+run ``spare1`` the greatest distance was 21.1 to 22.5 um, depending on the
+function, so the limit leaves room for spares taken by a change.
+
 RTL freeze
 ----------
 

@@ -379,10 +379,12 @@ check [expr {[dict size $on_chain] == $scan_flops}] "every scan flop is on a cha
 
 # SPARES
 # For each spare function, the farthest any logic cell lies from the nearest
-# spare of that function. Tie cells of the groups are not functions.
+# free spare of that function. A spare is free while its inputs sit on its
+# group's tie net; one that a metal-only change took counts as logic.
 set spare_sites [dict create]
 set logic_sites {}
 set spare_area 0.0
+set spares_used 0
 set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -392,7 +394,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[string match spare_* [$inst getName]]} {
     set spare_area [expr {$spare_area + $cell_area}]
-    if {![string match TIE* [$master getName]]} { dict lappend spare_sites [$master getName] $site }
+    if {[string match TIE* [$master getName]]} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_tie_low [[$iterm getNet] getName]])} { set free 0 }
+    }
+    if {$free} {
+      dict lappend spare_sites [$master getName] $site
+    } else {
+      incr spares_used
+      lappend logic_sites [concat $site [list [$inst getName]]]
+    }
   } else {
     set logic_area [expr {$logic_area + $cell_area}]
     lappend logic_sites [concat $site [list [$inst getName]]]
@@ -424,7 +436,7 @@ dict for {function sites} $spare_sites {
   if {$worst > $reach_dbu} { lappend far_functions [format "%s (%.1f um from %s)" $function [micron [expr {round($worst)}]] $worst_cell] }
 }
 check [expr {[dict size $spare_sites] > 0 && ![llength $far_functions]}] \
-  "every logic cell within $spare_reach um of a spare of each function ([join $reach_figures {, }])[named $far_functions]"
+  "every logic cell within $spare_reach um of a free spare of each function, $spares_used spares taken ([join $reach_figures {, }])[named $far_functions]"
 
 puts [expr {$failed ? "CHECK FAILED: $failed" : "CHECK PASSED"}]
 exit [expr {$failed ? 1 : 0}]
