@@ -119,6 +119,16 @@ as a generated clock of ``core_clk`` must keep these exceptions.
 Each clock has its own tree from its pin. The SRAMs on ``core_clk`` are
 clocked about 70 ps ahead of its registers on purpose, because their views ask
 for 50 ps of hold.
+Every clock net is routed at the layers' default width and spacing. The
+tree builder's double-spacing rule is taken off its upper nets, because at the
+register clock pins on M1 and M2 beside the supply rails it cost a third of
+the first router pass's early markers and a fifth of its time (run ``drt1``),
+and it left 471 spacing markers that no repair pass cleared (run ``route6``).
+No crosstalk (signal-integrity) analysis is run on any net of the block, and
+sign-off times the clocks without coupling. A top that routes aggressors
+beside the block's clock pins or over its clock nets must keep them apart or
+shield them itself, and must allow for the coupling in its own analysis.
+
 ``make clock-report`` gives the insertion delay (least, mean and largest
 latency at the register clock pins) and the skew of each clock at SS and FF
 from the routed database with extracted parasitics, written to

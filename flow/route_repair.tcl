@@ -101,7 +101,7 @@ proc report_slew {label target} {
 
 # The input pins of a net as {iterm x y}, binned on a square grid of the
 # given pitch (database units).
-proc load_bins {net pitch} {
+proc load_bins {net pitch most} {
   set bins [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
@@ -110,7 +110,15 @@ proc load_bins {net pitch} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     dict lappend bins [list [expr {$x / $pitch}] [expr {$y / $pitch}]] [list $iterm $x $y]
   }
-  return [dict values $bins]
+  set groups {}
+  foreach bin [dict values $bins] {
+    set bin [lsort -integer -index 1 $bin]
+    set size [expr {int(ceil([llength $bin] / ceil([llength $bin] / double($most))))}]
+    for {set first 0} {$first < [llength $bin]} {incr first $size} {
+      lappend groups [lrange $bin $first [expr {$first + $size - 1}]]
+    }
+  }
+  return $groups
 }
 
 # Puts a buffer in front of a group of loads {iterm x y} of one net, at
@@ -291,14 +299,18 @@ if {[env_var_exists_and_non_empty ROUTE_EDIT_TCL]} {
   # every net with a load above the target at any corner is split whole: its
   # loads are binned on a 12 um grid and each bin of two or more gets a
   # buffer at its centre, leaving the driver a short net of buffer inputs.
+  # A bin holds at most 24 loads: in run spare1 one bin of the shared
+  # buffer's scan-enable net held 91 register pins, and its BUFx4 gave them
+  # 407 ps at SS.
   set slew_pitch [expr {round(12 * [$block getDbUnitsPerMicron])}]
+  set slew_most 24
   set slew_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set slew_buffers 0
   dict for {name worst} $slow {
     set net [$block findNet $name]
     set loads 0
     set buffers 0
-    foreach bin [load_bins $net $slew_pitch] {
+    foreach bin [load_bins $net $slew_pitch $slew_most] {
       incr loads [llength $bin]
       if {[llength $bin] < 2} continue
       incr slew_buffers

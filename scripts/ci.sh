@@ -31,17 +31,29 @@ rejects() {
 }
 
 # FUNCTION AND FLOW SIDE BY SIDE
-step function signoff run signoff/fdm.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function &
+# The function groups of the base, then those of the patched copy of the fix
+# revisions, run beside the flow through placement.
+{
+    step function signoff run signoff/fdm.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
+    step fix_source make fix-source
+    step fix_function signoff run signoff/fdm_fix.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-fix-function
+} > "$LOGS/function_steps.out" &
 function_job=$!
 step flow make ci-flow NUM_CORES=14 SKIP_REPORT_METRICS=1
 wait $function_job || true
-# the function step ran in a subshell, so count its verdict from its log
-if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$LOGS/function.log" || ! grep -q "^SIGNOFF" "$LOGS/function.log"; then
-    failed=$((failed + 1))
-else
-    passed=$((passed + 1))
-fi
-grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "$LOGS/function.log" || true
+cat "$LOGS/function_steps.out"
+# the function steps ran in a subshell, so count them from their output and
+# each sign-off verdict from its log
+passed=$((passed + $(grep -c " passed$" "$LOGS/function_steps.out")))
+failed=$((failed + $(grep -c " FAILED" "$LOGS/function_steps.out")))
+for name in function fix_function; do
+    if [ -f "$LOGS/$name.log" ] && grep -q "^SIGNOFF PARTIAL" "$LOGS/$name.log" && ! grep -q "^FAIL " "$LOGS/$name.log"; then
+        grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "$LOGS/$name.log"
+    else
+        echo "ci: $name has no passing verdict"
+        failed=$((failed + 1))
+    fi
+done
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 step early signoff run signoff/fdm.toml --early build/fdm/placed.odb -j 8 --out build/signoff/ci-early
@@ -61,6 +73,7 @@ step framer_part_proof make prove-framer-part
 step framer_part_proof_rejects_reachable rejects "FRAMER PART PROOF FAILED" make prove-framer-part FRAMER_PART_EXPECT="proved proved proved"
 step eco_allowance make check-eco ECO_BASE_ODB=build/fdm/placed.odb ECO_ODB=build/fdm/placed.odb
 step eco_check_rejects_long_move rejects "ECO CHECK FAILED: moved more than" make check-eco ECO_BASE_ODB=build/fdm/placed.odb ECO_ODB=build/fdm/placed.odb ECO_EDIT=tests/cases/eco_moved_11um.tcl
+step fix_bench_rejects_release_rtl make fix-bench-rejects-old-rtl NUM_CORES=6
 step reset_xcheck_rejects_missing_reset rejects "RESET XCHECK FAIL" make reset-xcheck RESET_XCHECK_ARGS=+skip_reset=axi
 
 echo "ci: $passed passed, $failed failed"
