@@ -62,7 +62,7 @@ $(eval $(call stage,final,repair,FINISHING,do-finish do-gds,6_final.odb:final.od
 eco_files       = eco/eco_round.tcl eco/fdm_eco.sdc constraints/fdm.sdc flow/route_repair.tcl flow/pin_access.tcl \
                   flow/route_layers.tcl mk/eco.mk
 fix_synth_files = $(RTL) eco/fix.patch constraints/fdm.sdc mk/fix.mk
-fix_files       = eco/fix_edit.tcl flow/metal_fix.tcl flow/metal_fix_splice.py mk/metal_fix.mk
+fix_files       = eco/fix_edit.tcl flow/metal_fix.tcl flow/metal_fix_wires.tcl mk/metal_fix.mk
 fix_base_files  = $(fix_files) constraints/fdm.sdc
 fix_eco_files   = $(fix_files) eco/fdm_eco.sdc
 
@@ -183,7 +183,7 @@ echo "== $(1)"; if $(2); then echo "$(1): passed" >> $(SIGNOFF_LOG); else echo "
 endef
 
 define fix_checks
-$(call signoff_step,clock-compare $(1),$(GROUP_MAKE) clock-compare CHECK_TAG=$(1)_fix CLOCK_START_ODB=$(2) CLOCK_FIX_ODB=$(WORK)/fix/$(1)/final.odb CLOCK_SDC=$(3)) \
+$(call signoff_step,clock-compare $(1),$(GROUP_MAKE) clock-compare FIX_REV=$(1) CLOCK_START_ODB=$(2) CLOCK_FIX_ODB=$(WORK)/fix/$(1)/final.odb CLOCK_SDC=$(3)) \
 $(call signoff_step,check-floorplan $(1)_fix,$(GROUP_MAKE) check-floorplan CHECK_TAG=$(1)_fix PLACED_ODB=$(WORK)/fix/$(1)/final.odb) \
 $(call signoff_step,check-slvt $(1)_fix,$(GROUP_MAKE) check-slvt SLVT_ODB=$(WORK)/fix/$(1)/final.odb) \
 $(call signoff_step,scan-shift $(1)_fix,$(GROUP_MAKE) scan-shift CHECK_TAG=$(1)_fix SCAN_ODB=$(WORK)/fix/$(1)/final.odb) \
@@ -220,4 +220,4 @@ signoff: final
 	} > $(WORK)/signoff/group_fix.log 2>&1 & \
 	wait; cat $(SIGNOFF_LOG); ! grep -q FAILED $(SIGNOFF_LOG)
 
-include mk/eco.mk mk/views.mk mk/pictures.mk mk/fix.mk
+include mk/eco.mk mk/views.mk mk/pictures.mk mk/fix.mk mk/metal_fix.mk

@@ -4,7 +4,9 @@ Design review
 The architecture was reviewed before design work against the requirements and
 the plan alone. A second reading of the plan against the
 requirements, with nothing run, later raised R13 to R15, and the clock-tree
-work of release 1.1 raised R16 to R18 from its runs. Each finding below
+work of release 1.1 raised R16 to R18 from its runs. The plan of release 1.3,
+its spare cells and metal-only change, was read before the work began and
+raised R19 to R22. Each finding below
 comes with the case that showed it. The design plan carries every fix, and the last column names the test or
 run that holds it. Test names are the bench runs (``+test=NAME``) listed in the
 design plan, section "Verification".
@@ -210,3 +212,55 @@ design plan, section "Verification".
      - run ``cts5`` (variants W1, X1, V5, Y2, Z1), run ``route10``
        (``clock_power_mw``), run ``route11`` (``clock_power_mw`` of release
        1.2)
+   * - R19
+     - The 943 ps revision has 3.4 ps of setup margin on a descriptor-queue
+       path and 2.7 ps of hold margin at FF, and the mask lands in the
+       descriptor queue's area. The router moves neighbouring nets and clock
+       trunks of a routed database on its own, and a metal-only stage has no
+       cell with which to win a loss back.
+     - high
+     - Only the patch's nets are routed. Every other net, clock nets included,
+       is held with its wires, as special wires in a scratch session, and the
+       new wiring is copied into the start database; the stage fails if any
+       held net's wire or any cell differs from the start. Each fix
+       configuration has a goal on ``nets_rerouted`` at the patch's 29 nets,
+       and ``make clock-compare`` compares the clock nets' wires and every
+       clock sink's arrival of start and fix.
+     - run ``spare1`` (metal-only change of the base: 29 nets routed, 36,680
+       held nets and every cell identical to the start), run ``route12``
+       (both fix revisions: ``nets_rerouted``, clock comparison, setup and
+       hold at every corner)
+   * - R20
+     - CI was to run the function groups of the fix configuration, which
+       include gate simulation of the routed netlist, while CI stops at
+       placement, so every landing would fail.
+     - high
+     - CI runs lock, design, bench, mutants and coverage of the fix
+       configuration on the patched copy; gate simulation stays in ``make
+       signoff``.
+     - ``scripts/ci.sh`` (steps ``fix_source`` and ``fix_function``), run
+       ``route12`` (gate simulation of both fix revisions)
+   * - R21
+     - An entry never written is undefined in all eight bits, valid included,
+       so it can read valid = 1 with any port, and the RTL and gate simulations
+       start the table at different values. A bench case on such entries
+       proves nothing, and the change cannot define them.
+     - medium
+     - The interface specification requires software to write every entry
+       that it can receive. The patched bench takes its failing cases from
+       written entries with valid = 0 and from ``ROUTE_68B`` with valid = 0,
+       both with a nonzero port, and accepts either outcome for entries never
+       written.
+     - ``+test=routes`` and ``+test=flit68`` of the patched bench, and ``make
+       fix-bench-rejects-old-rtl``, which sees them fail on release 1.2's RTL
+   * - R22
+     - The release check compares the seven stage stamps from synthesis to
+       final, and the timing ECO, the patched synthesis and the two metal-only
+       stages have none, so a fix database rebuilt after the build run would
+       pass the release run unseen.
+     - medium
+     - The stages ``eco``, ``fix_synth``, ``fix_base`` and ``fix_eco`` are
+       stamped from the hash of their inputs as the others are, and the
+       release commit's check compares all eleven stamps.
+     - run ``route12`` (stamps of the build run against the release commit's
+       hashes)
