@@ -30,18 +30,18 @@ figure = "period_ns"
 max = 0.943
 
 # 3% and 5% of the base, counted as sign-off counts (taps, fill and decaps
-# left out). The base is built in the same run as this revision, so the
-# count is taken from below. Release 1.1's base had 34,581 such cells (run
-# route10), and the tree without load cells has fewer: the ECO round of run
-# skew1's attempt 3 counted 34,306 cells in its base. The goals are set on
-# 34,200. make check-eco counts the actual base.
+# left out, spares and their tie cells in). The base is built in the same
+# run as this revision, so the count is taken from below. Release 1.2's base
+# had 34,306 such cells (run route11); with the 1,008 spare cells, the ECO
+# round of run spare1 counted 35,337. The goals are set on 35,300. make
+# check-eco counts the actual base.
 [[goal]]
 figure = "cells_added"
-max = 1026
+max = 1059
 
 [[goal]]
 figure = "cells_moved"
-max = 1710
+max = 1765
 
 # POWER
 # The workload runs core_clk at the revision's 943 ps, and so axi_clk at
