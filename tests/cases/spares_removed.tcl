@@ -6,6 +6,7 @@ set removed 0
 foreach tie [$block getInsts] {
   if {![string match spare_*_tie [$tie getName]] || [lindex [$tie getLocation] 0] < $middle} continue
   set group [string range [$tie getName] 0 end-4]
+  [$block findNet ${group}_tie_low] setDoNotTouch 0
   foreach inst [$block getInsts] {
     if {[string match ${group}_* [$inst getName]]} {
       $inst setDoNotTouch 0
