@@ -31,11 +31,11 @@ fix-source:
 
 # The patched RTL is synthesized as the base is, in a flow variant of its own.
 # Its netlist is what equivalence compares both changed layouts with.
-FIX_RESULTS := $(FIX_DIR)/orfs/results/asap7/fdm/fix
+FIX_SYNTH_RESULTS := $(FIX_DIR)/orfs/results/asap7/fdm/fix
 
 fix-synth-run: fix-source
 	$(ORFS) WORK_HOME=$(FIX_DIR)/orfs FLOW_VARIANT=fix VERILOG_FILES="$(addprefix $(FIX_SOURCE)/,$(RTL))" clean_synth synth
-	cp $(FIX_RESULTS)/1_2_yosys.v $(FIX_DIR)/synth.v
+	cp $(FIX_SYNTH_RESULTS)/1_2_yosys.v $(FIX_DIR)/synth.v
 
 # The patched testbench must fail on release 1.2's RTL, on the port of a route
 # miss in the routes and flit68 runs and on the ID read in both.
