@@ -262,5 +262,7 @@ design plan, section "Verification".
      - The stages ``eco``, ``fix_synth``, ``fix_base`` and ``fix_eco`` are
        stamped from the hash of their inputs as the others are, and the
        release commit's check compares all eleven stamps.
-     - run ``route12`` (stamps of the build run against the release commit's
-       hashes)
+     - run ``route12`` wrote the stamps of ``eco``, ``fix_base`` and
+       ``fix_eco`` beside the seven others (``fix_synth`` failed and has
+       none); the comparison with a release commit's hashes waits for the
+       release 1.3 build

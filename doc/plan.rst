@@ -482,17 +482,24 @@ grid of 30 um tiles over the placed logic:
 Each group is dropped as a row at its site, its supplies are joined, its cells
 and tie net are marked dont-touch so that repair neither uses nor removes them,
 and detailed placement legalizes it with the rest. The budget is 1% to 2% of
-the placed standard-cell area. Run ``spare1`` placed 63 groups (13 control
-tiles with two, 21 other tiles, 5 channel tiles with 4 skipped, and 11 edge
-tiles), 1,008 cells and 91.9 um2, which is 1.72% of the 5,341 um2 of logic
-cells after placement. Spares are counted apart from the function's cells in
-the cell count and in the README.
+the placed standard-cell area. Runs ``spare1`` and ``route12`` placed 63
+groups (13 control tiles with two, 21 other tiles, 5 channel tiles with 4
+skipped, and 11 edge tiles): 945 gates of 91.9 um2 and 63 tie cells of
+2.8 um2. The floorplan check reads 1.72% of the logic cells' area after
+placement. In the final database of ``route12`` the spares and their ties
+take 94.7 um2 of sign-off's 5,721.9 um2 of cells, 1.7% of the 5,627 um2 of
+the function's cells. Spares are counted apart from the function's cells in
+the cell count and in the README: ``route12`` places 35,340 cells, of which
+34,332 serve the function.
 
 The floorplan check gives, for each spare function, the greatest distance
 from a placed logic cell to the nearest free spare of that function, and fails
 above 30 um. A spare is free while its inputs are on its group's tie net. In
 run ``spare1`` the greatest distance was 21.1 to 22.5 um, depending on the
-function, so the limit leaves room for spares taken by a change.
+function, so the limit leaves room for spares taken by a change. On the
+fix databases, where 12 spares are taken, the check counts only free spares:
+on the 980 ps fix revision of ``route12`` it read 22.8 to 25.2 um, and a
+spare share of 1.64% of the final logic cells' area.
 
 RTL freeze
 ----------

@@ -37,6 +37,25 @@ are:
 The ECO revision has the same RTL, and its sign-off run in the same
 ``make signoff`` gives the same figures.
 
+Fix revisions
+-------------
+
+The fix revisions are verified with a copy of the RTL, the model and the
+testbench that ``make fix-source`` patches with ``eco/fix.patch``; the
+frozen bench is not changed. The patched model expects port 0 on every route
+miss and ``ID`` 0x46444D32. The patched ``routes`` run writes four entries
+with valid = 0 and a nonzero port and sends two flits to each, and the
+patched ``flit68`` run sets ``ROUTE_68B`` to valid = 0 with port 21 and
+sends 16 flits, so both runs check the port field of misses from written
+entries. A flit that takes an entry never written may come out as a hit or
+as a miss, since the RTL and gate simulations start the table at other
+values, and the bench accepts either. ``make fix-bench-rejects-old-rtl``
+runs the patched bench on release 1.2's RTL and passes only when both runs
+fail on the port of a miss and on the ``ID`` read (in CI). On the patched
+copy, coverage and mutants read the base's figures above (run ``route12``
+and CI), and the gate simulations of both changed layouts pass in their
+sign-off runs.
+
 Surviving mutants
 -----------------
 

@@ -67,6 +67,19 @@ flow run at the same time, so the dry runs below say what shared it.
      - 11 min (23:55)
      - 16 of 16 passed
      - nothing, ``HOME`` empty
+   * - a2234bf
+     - 27 min (05:06)
+     - 19 of 20 passed; the spare-gap bad input stopped on ODB-0372 (a
+       dont-touch tie net) before the check ran, and was mended in 6b4b443
+     - run ``spare1``'s ECO round and metal-only change, run ``spare2`` at
+       ten threads and two sign-off runs, CI at priority 10 with ``HOME``
+       empty
+   * - b1e9936
+     - 21 min (07:37)
+     - 20 of 20 passed
+     - the three sign-off groups of run ``route12`` at five threads each, a
+       second sign-off run at five jobs, the timing probes and the pictures
+       at two threads, CI at priority 10 with ``HOME`` empty
 
 The times of 88e5f0d to 2a1a1c5 were read again from the clean clones'
 logs and build folders (first and last file written). That of 2b4c85b is

@@ -285,6 +285,42 @@ something is beside this file, with the run time of ``make signoff``
      - 34,306
      - 5,624.9 (cells, sign-off)
      - ``route11.rst``, ``clock_tree.rst``
+   * - ``spare1``
+     - 009deb1 from placement on; the metal-only change of 5246b37
+     - GDS of the base, ECO round, metal-only change of both revisions,
+       sign-off of the base and of its fix revision
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 router markers; 5 corner-spacing markers after the metal-only
+       change's first pass, 0 after its second
+     - 35,337
+     - 5,721.6 (cells, sign-off)
+     - ``spare1.rst``
+   * - ``spare2``
+     - 7eb18bd from placement on
+     - GDS of the base, its whole sign-off run: SIGNOFF PASS
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 35,340
+     - 5,721.9 (cells, sign-off)
+     - ``spare1.rst``
+   * - ``route12``
+     - 6b4b443, one ``make signoff`` from an empty build folder, one step
+       completed by hand
+     - GDS of the four revisions, the whole sign-off run of each
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 router markers in every revision
+     - 35,340
+     - 5,721.9 (cells, sign-off)
+     - ``route12.rst``, ``spare_cost.rst``
    * - ``drt1``
      - global-route database of ``route6`` (73f4892)
      - first 30% of the first router pass on copies with parts of the grid
@@ -348,3 +384,14 @@ What the runs decided
   both revisions. Its tree meets every aim: skew 31.7 ps at SS and 31.6 at
   FF, ``clock_power_mw`` 5.59, mean insertion delay 301.4 ps
   (``route11.rst``, ``clock_tree.rst``).
+- ``spare1``: spare groups after global placement cost the crossbar channel
+  no routing (0 overflow, usage up 0.4 points at most). The run found that
+  ``global_connect`` skips dont-touch cells, so the spares' supplies were
+  open, and that the repair stage's slew split could put 91 loads behind
+  one buffer; both are mended. Its metal-only change routed 29 nets and
+  kept every other net and cell as they were (``spare1.rst``).
+- ``spare2``: the mended flow; the base with spares signs off
+  (``spare1.rst``).
+- ``route12``: one ``make signoff`` built and signed off the four
+  revisions of release 1.3, but its patched synthesis needed a hand copy of
+  its netlist, so it is not the release build (``route12.rst``).

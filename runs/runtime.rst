@@ -1,7 +1,17 @@
 Run time of make signoff
 ========================
 
-One ``make signoff`` must fit about four hours. Run ``route11``, the build
+One ``make signoff`` must fit about four hours. Run ``route12``, one ``make
+signoff NUM_CORES=10`` of 6b4b443 from an empty ``build/`` that builds and
+signs off all four revisions, ran from 05:38:18 to 08:23:27 (2 h 45 min)
+under ``/usr/bin/time``, which read a peak resident set of 25,110,120 kB (23.9 GiB). Its
+three sign-off groups ran side by side at five threads each after the final
+stage (``route12.rst`` has the stage times). Beside it ran a sign-off of run
+``spare2`` at three jobs until 06:13, a second sign-off of the 943 ps fix
+revision at five jobs from 07:36, the timing probes and pictures at two
+threads, and a CI dry run at priority 10.
+
+Run ``route11``, the build
 of release 1.2, one ``make signoff NUM_CORES=12`` of 5787441 from an empty
 ``build/``, took 1 h 47 min (21:50:44 to 23:37:34, from the log and the
 output files' times; it was not run under ``/usr/bin/time``, so no peak

@@ -1,5 +1,5 @@
 Run spare1: spare groups in the base, and a first metal-only change
-==================================================================
+===================================================================
 
 Run ``spare1`` built commit 009deb1 from placement on, with synthesis and
 floorplan copied from release 1.2's build (their hashes are unchanged), at
@@ -122,3 +122,24 @@ extraction at each corner):
 Not checked in this run: the ECO revision's fix was routed (29 nets, clean
 on its second pass) but not signed off, and no own check ran on the fix
 databases.
+
+Run spare2
+----------
+
+Run ``spare2`` built 7eb18bd, which carries both mends, the same way, and
+``signoff run`` of its base gave SIGNOFF PASS (28 passed, goals 7 of 7,
+record 21 of 21). The grid check found every supply pin connected, and the
+repair stage put the scan-enable net's 95 loads behind 5 buffers:
+
+::
+
+  Slew: net7202 (worst 297.2 ps), 95 loads behind 5 buffers
+  Slew after repair: 0 loads above 288 ps, worst 250.38 ps at place7035/A
+
+Its figures against release 1.2 (``route11``), from the sign-off reports:
+setup +5.4 against +11.9 ps at SS, hold +3.3 against +2.7 ps at FF,
+``core_clk`` skew 36.9 against 31.7 ps and mean latency 304.7 against
+301.4 ps, ``power_mw`` 118.84 against 118.83 and ``clock_power_mw`` 5.58
+against 5.59, with 35,340 placed cells against 34,306. The release build,
+run ``route12``, gives the figures that count.
+

@@ -6,59 +6,69 @@ links, frames 256B and 68B flits, packs them through a parity-split symbol cross
 flit's egress port in a 4,096-entry route table and holds it in a 128-flit shared buffer of four
 256x256 SRAMs. A descriptor queue feeds the switch core, which reads the flit back 1,024 bits at a
 time. Control is AXI4-Lite. It is one flat block with 13 SRAM macros, signed off at 1.02 GHz (980
-ps) and taken to 1.06 GHz (943 ps) by timing ECO. The current release is 1.2.
+ps) and taken to 1.06 GHz (943 ps) by timing ECO. The current release is 1.2. For release 1.3
+its base layers carry 63 groups of spare cells, and a metal-only change on them gives the next
+stepping's revisions of both, which give port 0 on a route miss and read `ID` 0x46444D32; run
+`route12` built and signed off all four revisions, and the release build is still to be made.
 
-![Routed layout of run route11](runs/route11_layout.png)
+![Routed layout of run route12](runs/route12_layout.png)
 
-Layout of run `route11`, the build of release 1.2 (supply nets hidden).
+Layout of run `route12`, the 980 ps base with spare cells (supply nets hidden).
 
 ## Targets and results
 
-Every figure is from run `route11`, one `make signoff` of build commit 5787441: the `signoff run
---record` of each configuration, the project's own checks and the final databases (`runs/route11.rst`,
-`runs/clock_tree.rst`). The release runs from 801d615 passed on the same databases.
+Every figure is from run `route12`, one `make signoff` of 6b4b443 that built and signed off all
+four revisions (`runs/route12.rst`): the `signoff run --record` of each configuration, the
+project's own checks and the final databases. One of its steps, the copy of the patched netlist, was
+completed by hand, so `route12` is not a release build; release 1.3 is still to be built (see
+Release). The fix revisions share their base revision's base layers and carry the metal-only change.
 
-| target | specification | 980 ps base | 943 ps ECO revision |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| `core_clk` setup at SS, routed and extracted | 980 / 943 ps | WNS +11.9 ps, TNS 0 | WNS +3.4 ps, TNS 0 |
-| hold at SS / TT / FF, both modes | 0 or better | +5.7 / +7.6 / +2.7 ps | +5.3 / +7.5 / +2.7 ps |
-| slew and capacitance | Liberty's and the SDC's limits | met; worst slew 0.2661 ns (FF), worst load 12.92 fF (FF) | met; same worst pins |
-| register clock-pin slew | at most 60 ps at TT | 39.4 ps | 39.4 ps |
-| port-register skew from the mean clock arrival | 5% of the period at every corner | 18.0 ps, worst of every clock and corner | 18.0 ps |
-| `core_clk` insertion delay, mean at SS / FF | none (goal 330 ps at SS) | 301.4 / 184.4 ps | 301.4 ps at SS |
-| `core_clk` skew at SS / FF | none (goal 40 ps) | 31.7 / 31.6 ps | 31.7 ps at SS |
-| static IR drop per rail | 3% | 1.79% VDD, 2.35% VSS | 1.83% VDD, 2.40% VSS |
-| power at TT, workload | none (goals: block below 120.2 mW, clock network 5.8 mW) | 118.8 mW (clock network 5.59 mW, macros 98.6 mW) | 120.5 mW (clock 5.69 mW, macros 100.0 mW) |
-| router markers; deck as sign-off judges it | none; no marker beyond the stock rules | 0; 31,031 markers, all on the rules that stock blocks break | 0; 31,026 |
-| SLVT share of cells (`make check-slvt`) | at most 32% | 5.9% | 5.9% |
-| ECO cells added / moved (`make check-eco`) | at most 3% / 5% of the base | | 0 / 0 of 34,306; 4 resized or swapped |
-| placed cells, cell area, wire | about 50,000 cells | 34,306 (31,270 synthesized), 5,624.9 um2, 445,631 um | 34,306, 5,625.0 um2, 445,630 um |
-| die area | at most 44,700 um2 | 44,673 um2 (266.0 x 167.9 um) | frozen |
-| line rate, beats per cycle each way | at least 99.5% | 100%, 100% | 100%, 100% |
-| mutants caught, all / control; coverage, lines / branches | 26 of 30 / 14 of 20; 90% / 90% | 29 of 30 / 18 of 20; 99.5% / 99.5% | same RTL and bench |
+| target | specification | 980 ps base | 943 ps ECO revision | 980 ps fix | 943 ps ECO fix |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| `core_clk` setup WNS at SS, routed and extracted | 980 / 943 ps | +5.4 ps | +3.5 ps | +5.4 ps | +3.5 ps |
+| hold WNS at SS / TT / FF, both modes | 0 or better | +14.6 / +7.9 / +3.3 ps | +14.6 / +7.9 / +3.3 ps | +14.6 / +7.9 / +3.3 ps | +14.6 / +7.9 / +3.3 ps |
+| slew and capacitance | Liberty's and the SDC's limits | met; worst slew 0.2504 ns (SS), load 12.63 fF (FF) | met; same worst pins | met; same slew, load 12.75 fF | met; same slew, load 12.75 fF |
+| register clock-pin slew at TT | at most 60 ps | 49.0 ps | 49.0 ps | 49.0 ps | 49.0 ps |
+| port-register skew from the mean clock arrival | 5% of the period at every corner | 23.4 ps | 23.4 ps | 23.4 ps | 23.4 ps |
+| `core_clk` mean insertion delay / skew at SS | none (goals 330 / 40 ps) | 304.7 / 36.9 ps | 304.7 / 36.9 ps | 304.8 / 36.7 ps | 304.8 / 36.7 ps |
+| static IR drop per rail | 3% | 1.81% VDD, 1.91% VSS | 1.83% VDD, 1.95% VSS | 1.81%, 1.91% | 1.83%, 1.95% |
+| power at TT, workload | none (goals: block 120.2 mW, clock network 5.8 mW) | 118.84 mW (clock 5.58 mW) | 120.53 mW (clock 5.68 mW) | 118.83 mW (clock 5.58 mW) | 120.53 mW (clock 5.68 mW) |
+| router markers; deck as sign-off judges it | none; no marker beyond the stock rules | 0; 31,657 stock markers | 0; 31,660 | 0; 31,665 | 0; 31,668 |
+| SLVT share of cells (`make check-slvt`) | at most 32% | 5.7% | 5.7% | 5.7% | 5.7% |
+| cells added / moved against the start | ECO: 3% / 5%; fix: none | | 0 / 1 of 35,353 (`make check-eco`) | 0 / 0, 0 resized; 29 nets routed | 0 / 0, 0 resized; 29 nets routed |
+| placed cells (spares), cell area, wire | about 50,000 cells | 35,340 (1,008), 5,721.9 um2, 446,955 um | 35,340, 5,721.9 um2, 446,954 um | 35,340, 5,721.9 um2, 447,183 um | 35,340, 5,721.9 um2, 447,182 um |
+| die area | at most 44,700 um2 | 44,673 um2 (266.0 x 167.9 um) | frozen | frozen | frozen |
+| line rate, beats per cycle each way | at least 99.5% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| mutants caught, all / control; coverage, lines / branches | 26 of 30 / 14 of 20; 90% / 90% | 29 of 30 / 18 of 20; 99.5% / 99.5% | same RTL and bench | 29 of 30 / 18 of 20; 99.5% / 99.5% (patched) | same as fix |
+| `ID`; `switch_desc_port` on a route miss | | 0x46444D31; entry's port | 0x46444D31; entry's port | 0x46444D32; 0 | 0x46444D32; 0 |
 
 SRAM paths, power and IR drop are estimates: the kit's SRAM timing views are typical only, and a macro
 counts its Liberty power plus the limits' `power.macro_mw`. The cell count sits below the plan's
-estimate; the design plan says why.
+estimate; the design plan says why. Spares are counted apart from the function's 34,332 cells.
 
 ## What is closed and what is open
 
 Closed:
-- Interface specification, design plan, design review, integration notes and verification notes (`doc/`).
-- Full-size RTL of every unit, frozen since 62a90a7; constraints for `func` and `shift`; the flow to GDS with the project's floorplan, grid, pin, scan, clock-tree, routing and repair hooks.
-- Reference model and self-checking bench of 12 runs, passing on the RTL and both netlists (`doc/verification.rst`).
+- Interface specification, design plan, design review, integration and verification notes (`doc/`).
+- Full-size RTL of every unit, frozen since 62a90a7; constraints for `func` and `shift`; the flow to GDS with the project's floorplan, grid, pin, scan, spare, clock-tree, routing and repair hooks.
+- Reference model and self-checking bench of 12 runs, passing on the RTL and both netlists of each revision (`doc/verification.rst`).
 - Release 1.2: both revisions signed off from one `make signoff`, release runs from a clean clone of the release commit (below).
-- The `core_clk` tree of release 1.2 meets every aim set for it, against release 1.0 (run `route9`): mean insertion delay at most 330 ps (301.4, was 397.3), skew at most 40 ps at SS and FF (31.7 and 31.6, were 48.6 and 47.3), no root delay chain (was 9 buffers), `clock_power_mw` at most 5.8 (5.59, was 6.84), block power below 120.2 mW (118.8) and fewer hold buffers (670 and 3 delay cells, was 1,455) (`runs/clock_tree.rst`). The goals in `signoff/fdm.toml` are these aims since 5787441. Release 1.1 met all but skew at SS (43.6 ps) and clock power (5.90 mW); run `skew1` traced its skew to routing and made the flow that release 1.2 is built with (`runs/skew1.rst`).
-- The repair stage routes again every net that lost its wire in its edits (64 such nets in `route11`'s first repair pass), and a second pass gives a delay cell to each hold miss that the first pass's route left (3 in `route11`).
-- CI covers function sign-off, the flow through placement, early sign-off and the own checks, each also seen to fail on a bad input (`runs/ci_runs.rst`).
+- The four revisions of release 1.3 signed off by run `route12`: SIGNOFF PASS for `fdm`, `fdm_eco`, `fdm_fix` and `fdm_eco_fix`, every own check passed on each database, hold met at SS, TT and FF in both modes, no router marker, and every goal met (`runs/route12.rst`). Its patched-synthesis step ran but failed to copy its netlist, which was copied by hand; b1e9936 mends the step.
+- Spare cells in the base layers of both base revisions: 63 groups of 15 LVT gates and a tie cell (1,008 cells), placed after global placement, denser in control logic and lighter in the crossbar channel, every logic cell within 30 um of a free spare of each function (design plan, "Spare cells"; `runs/spare1.rst`). Their cost against release 1.2 is in `runs/spare_cost.rst`.
+- The next stepping's change (port 0 on every route miss, `ID` 0x46444D32) as `eco/fix.patch` on a copy of RTL, bench and model, and as a metal-only change of each routed base on 12 spares: only its 29 nets are routed, every other net and cell stays as in the start database, and equivalence, frozen base layers and the clock comparison pass (`runs/route12.rst`).
+- The `rx_clk` leaf buffer that drove no load in releases 1.1 and 1.2 is gone: the clock tree's split of long leaf nets moves the driver of a one-register net instead of adding a buffer.
+- The repair stage's slew split holds at most 24 loads behind a buffer (`runs/spare1.rst`).
+- CI covers function sign-off of the base and of the patched copy, the flow through placement, early sign-off and the own checks, each also seen to fail on a bad input (`runs/ci_runs.rst`).
 
 Open:
-- Nine `core_clk` gate groups stay outside the routed balance's 5 ps window: eight 5.4 to 9.4 ps late (seven of the descriptor queue, one of the shared buffer) and one descriptor-queue group 9.5 ps early once its pad was removed. The steps of a BUFx2 of three thresholds are too coarse for them (`runs/route11.rst`, `runs/skew1.rst`).
-- `rx_clk` arrives later than in release 1.0: mean insertion delay 214.6 ps at SS and 127.6 ps at FF, against 206.8 and 119.8 (release 1.1: 210.7 and 126.5), while its skew fell from 29.5 to 20.4 ps at SS. The releases' tree work judged the `core_clk` figures against release 1.0; this `rx_clk` figure is worse and stays listed (`doc/integration.rst`).
-- One `rx_clk` leaf buffer drives a net with no load, in releases 1.1 and 1.2: the clock-tree stage's split of long leaf nets halved its net in each of five rounds and in the last moved its one register to a new buffer, since the first buffer stays where the tree builder put it (`runs/route11.rst`). The split is unchanged.
-- Hold at FF has 2.7 ps of margin in both revisions (3.0 ps in release 1.0, 0.18 ps in release 1.1).
-- The flow's stock final report (`6_finish.rpt`) reads the SPEF once for two corners, and its SDC keeps the port budgets' reference register chosen on placement estimates, so its figures differ from sign-off's; traced on release 1.0, and not used for sign-off (`runs/final_report.rst`).
+- Every clock net is routed at the layers' default width and spacing, and no crosstalk analysis is run on any net; a top must keep aggressors off the block's clock pins and nets (`doc/integration.rst`, "Clocks").
+- The spares cost setup margin in the 980 ps base: +5.4 ps at SS against +11.9 ps in release 1.2, with `core_clk` skew 36.9 ps against 31.7 and clock-pin slew at TT 49.0 ps against 39.4 (`runs/spare_cost.rst`).
+- `rx_clk` mean insertion delay is 214.4 ps at SS and 128.2 ps at FF in run `route12`, against 206.8 and 119.8 ps in release 1.0 and 214.6 and 127.6 ps in release 1.2 (`doc/integration.rst`).
+- Five `core_clk` gate groups of the descriptor queue stay 5.5 to 8.9 ps late, outside the routed balance's 5 ps window (`gen_entry` 8, 14, 18, 21 and 35), since a BUFx2 of three thresholds is too coarse a step for them (nine groups in release 1.2).
+- Hold at FF has 3.3 ps of margin in the base and 3.3 ps in the 943 ps revision.
+- The metal-only stage's first routing pass leaves corner-spacing markers between new and held wires, which the router does not check against special wires; a second pass with those spots blocked by one track pitch mends them, a setting that has worked on the runs so far and is not derived (`runs/spare1.rst`).
+- The flow's stock final report (`6_finish.rpt`) reads the SPEF once for two corners, so its figures differ from sign-off's; not used for sign-off (`runs/final_report.rst`).
 - The repair stage reroutes every net of a cell whose pins changed nets, more than it needs (`runs/route8.rst`).
 - Three mutants survive; none can be caught by a check that the interface specification supports (`doc/verification.rst`).
 - Flat timing across a hierarchy does not apply: the design is one flat level.
@@ -66,23 +76,25 @@ Open:
 ## Release
 
 **Release 1.2** is build commit 5787441 as built by run `route11`: one `make signoff NUM_CORES=12`
-from an empty `build/`, 1 h 47 min beside a CI dry run, a three-job sign-off of another database and
-the pictures (`runs/runtime.rst`), all 14 steps passed. Release commit 801d615 adds only records,
-and its seven stage hashes equal the run's stamps. `signoff run --release` from a clean clone of
-801d615 on the run's databases, seven jobs each, side by side:
+from an empty `build/` (`runs/runtime.rst`), all 14 steps passed. Release commit 801d615 adds only
+records, and its seven stage hashes equal the run's stamps. `signoff run --release` from a clean
+clone of 801d615 on the run's databases, seven jobs each, side by side:
 
 | configuration | verdict |
 |---|---|
 | `signoff/fdm.toml` (980 ps base) | **SIGNOFF PASS** (28 passed, goals 7 of 7) |
 | `signoff/fdm_eco.toml` (943 ps revision) | **SIGNOFF PASS** (29 passed) |
 
-Release 1.2 changes the layout from the clock tree on, and with it each clock's insertion delay: a top
-that balanced to release 1.1 balances again to the figures in `doc/integration.rst`.
+**Release 1.3** is not built yet. Its build commit is b1e9936 or a later one that changes no stage
+input: one `make signoff` of it from an empty `build/` builds and signs off the four
+configurations, and a release commit with records only, whose eleven stage hashes (synthesis to
+final, the ECO round, the patched synthesis and both metal-only changes) equal the run's stamps,
+takes `signoff run --release` on all four. Run `route12` of 6b4b443 is that build but for the hand
+step that b1e9936 mends; its stages other than the patched synthesis hash as b1e9936's.
 
-**Release 1.1** is build commit fe8e393 as built by run `route10` (`runs/route10.rst`), with release
-runs from 61fff8b and 67e33fb. **Release 1.0** is commit c849bdb as built by run `route9`
-(`runs/route9.rst`); its release runs were made from 2a1a1c5, which builds the same databases. Any
-release is rebuilt in a clean clone with an empty `build/`:
+**Release 1.1** is fe8e393 as built by run `route10` (`runs/route10.rst`). **Release 1.0** is
+c849bdb as built by run `route9` (`runs/route9.rst`), with release runs from 2a1a1c5, which builds
+the same databases. Any release is rebuilt in a clean clone with an empty `build/`:
 
     git checkout 5787441      # release 1.2; fe8e393 for release 1.1, 2a1a1c5 for release 1.0
     make signoff NUM_CORES=12
@@ -100,25 +112,32 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/fdm.toml --only lock,design,bench,mutants,coverage` beside the flow
-through placement at 14 threads and `make check-floorplan`, then `signoff run --early` on the placed
-database and the own checks (`make check-bumps`, `check-slvt`, `scan-shift`, `reset-xcheck`,
-`prove-framer-part`, `check-eco`). Each own check and the floorplan check also run on a bad input
-from `tests/cases/`, where they must fail. It ends with `ci: N passed, M failed` (16 steps). Dry
-runs of fe8e393 and e408160 on clean clones took 17 min each, and of 5787441 11 min (`runs/ci_time.rst`, `runs/ci_runs.rst`).
+It runs `signoff run signoff/fdm.toml --only lock,design,bench,mutants,coverage`, then `make
+fix-source` and the same groups of `signoff/fdm_fix.toml` on the patched copy, beside the flow
+through placement at 14 threads and `make check-floorplan` (which includes the spare check). Then
+`signoff run --early` on the placed database and the own checks (`make check-bumps`, `check-slvt`,
+`scan-shift`, `reset-xcheck`, `prove-framer-part`, `check-eco`). Each own check, the floorplan and
+spare check and the patched bench (`make fix-bench-rejects-old-rtl`, which must fail on release
+1.2's RTL) also run on a bad input, where they must fail. It ends with `ci: N passed, M failed` (20
+steps). Dry runs of 5787441 took 11 min with little else running, and of b1e9936 21 min beside three
+sign-off runs (`runs/ci_time.rst`, `runs/ci_runs.rst`).
 
-`make signoff` rebuilds both revisions to GDS, runs `signoff run --record` on both configurations
-and every own check, and fails if any step failed (`build/signoff/steps.txt`). Stages: `make synth`,
-`floorplan`, `place`, `cts`, `route`, `repair` and `final`, each rerun only when the hash of its
-inputs changes; then `make eco`, `check-eco`, `clock-report`, `views REV=base|eco` and `pictures`.
-Results land in `build/fdm/`; `BUILD=` and `NUM_CORES=` choose the folder and the thread count.
+`make signoff` rebuilds every stage to GDS, then signs off the four revisions in three groups side
+by side (base; ECO round and its metal-only change; patched synthesis and the base's metal-only
+change), runs `signoff run --record` on each configuration and every own check on each database,
+and fails if any step failed (`build/signoff/steps.txt`). Stages: `make synth`, `floorplan`,
+`place`, `cts`, `route`, `repair`, `final`, `eco`, `fix_synth`, `fix_base` and `fix_eco`, each
+rerun only when the hash of its inputs changes; then `make check-eco`, `clock-report`,
+`clock-compare FIX_REV=base|eco`, `views REV=base|eco|base_fix|eco_fix` and `pictures`. Results land
+in `build/fdm/`, `build/eco/` and `build/fix/`; `BUILD=` and `NUM_CORES=` choose the folder and the
+thread count.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/`, `models/`, `tb/` | the RTL, one module per file; models of the macros and the ICG; reference model and bench |
-| `constraints/`, `eco/` | the SDC for both modes; the 943 ps constraints and the ECO round's edit |
+| `constraints/`, `eco/` | the SDC for both modes; the 943 ps constraints, the ECO round's edit, the next stepping's patch and its spare mapping |
 | `flow/`, `mk/` | ORFS configuration and hooks, the repair stage and view scripts; make targets after the final stage |
 | `signoff/` | sign-off configurations, the specification's limits, bump feed points and the pending list |
 | `doc/` | interface specification, design plan, design review, integration and verification notes |
