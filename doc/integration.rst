@@ -98,7 +98,7 @@ Clocks
      - south centre
      - 1,000 ps
      - 1,000 ps
-     - asynchronous; never shorter than the ``core_clk`` period
+     - asynchronous; never shorter than the ``core_clk`` period or longer than 10,000 ps
    * - ``axi_clk``
      - east centre
      - 1,960 ps
@@ -239,9 +239,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - first accepting cycle after it rises
    * - ``core_rst_n``
      - ``switch_port_ready`` rises at most 8 ``core_clk`` cycles later.
-       Requests and descriptor handshakes count only while it is high. An AXI
-       access pending during the reset is answered within 20 ``axi_clk``
-       cycles.
+       Requests and descriptor handshakes count only while it is high. The
+       readies of an AXI access pending during the reset rise within 20
+       ``axi_clk`` cycles.
    * - ``rx_rst_n``
      - the port stays link-down until ``phy_link_up`` is high and an active
        lane shows a new aligned start. Flits are delivered from word 0 when the

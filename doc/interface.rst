@@ -27,10 +27,17 @@ Clocks and resets
      - twice the ``core_clk`` period
      - AXI4-Lite front end
 
-The ``rx_clk`` period must never be shorter than the ``core_clk`` period, because
-the core side reads the lane buffers at one word per lane per ``core_clk`` cycle
-and the PHY cannot be stalled. The block does not rely on any phase relation
-between ``axi_clk`` and ``core_clk``.
+The ``rx_clk`` period must never be shorter than the ``core_clk`` period or
+longer than 10,000 ps. The lower bound holds because the core side reads the
+lane buffers at one word per lane per ``core_clk`` cycle and the PHY cannot be
+stalled; the upper bound because ``switch_link_up`` follows the link state over
+``rx_clk`` edges and must still rise and fall within 64 ``core_clk`` cycles. The
+block does not rely on any phase relation between ``axi_clk`` and
+``core_clk``.
+
+A figure of N cycles after a pin changes counts the edges of the named clock
+from the first one after the change, and a bound on an output holds from the
+Nth of them on.
 
 Each reset (``core_rst_n``, ``rx_rst_n``, ``axi_rst_n``) is active low, is
 synchronized inside its own domain and must be held low for at least 4 cycles of
@@ -100,7 +107,7 @@ Switch core (north edge, ``core_clk``)
    * - ``switch_link_up``
      - out
      - 1
-     - the core side holds a trained link's width and format and is receiving. It rises within 64 ``core_clk`` cycles of the first aligned start of a link session, before every lane may have started, and falls within 64 cycles of a link-down, an rx reset or a core reset.
+     - the core side holds a trained link's width and format and is receiving. It is low before the first aligned start of a session. It rises within 64 ``core_clk`` cycles of the first aligned start of a link session, before every lane may have started, and falls within 64 cycles of a link-down, an rx reset or a core reset. After a core reset during a session it rises again before the first flit of that session is delivered after the reset.
    * - ``switch_desc_valid``
      - out
      - 1
@@ -148,7 +155,7 @@ Switch core (north edge, ``core_clk``)
    * - ``switch_rd_release``
      - in
      - 1
-     - return the slot to the free list after this read
+     - return the slot to the free list with this read (section `Read port`_)
    * - ``switch_rd_valid``
      - out
      - 1
@@ -189,8 +196,8 @@ four.
 
 - A lane delivers at most one word per ``rx_clk`` cycle, marked by its bit of
   ``phy_lane_valid``. The lanes are independent and may be skewed. At any time
-  the numbers of words delivered on two active lanes since their aligned starts
-  differ by at most 16.
+  the numbers of words delivered on two active lanes since their aligned starts,
+  word 0 included, differ by at most 16.
 - ``phy_link_width`` and ``phy_link_68b`` must be stable from the cycle in which
   ``phy_link_up`` rises until it falls. Once low, ``phy_link_up`` stays low for
   at least 24 ``rx_clk`` cycles.
@@ -199,10 +206,12 @@ four.
   flit. Lane words before a lane's aligned start are discarded, and
   ``phy_lane_start`` is ignored on a lane that has started.
 - Flits are delivered from word 0 when the aligned starts come at least 24
-  ``rx_clk`` cycles after ``rx_rst_n`` rose, after ``phy_link_up`` was last low
-  and after ``core_rst_n`` rose. Earlier aligned starts still align the lanes,
-  but delivery then begins at a later flit-group boundary, as after a core
-  reset.
+  ``rx_clk`` cycles after ``rx_rst_n`` rose, after ``phy_link_up`` rose and
+  after ``core_rst_n`` rose. Earlier aligned starts still align the lanes, but
+  delivery may then begin at a later flit-group boundary, at most
+  ``4 + 2 x ceil(16/G)`` groups (``G`` as under `Flit formats`_) after the
+  group that the leading lane has reached when those 24 cycles end or when the
+  last active lane starts, whichever is later.
 - Inactive lanes are ignored whatever they carry. With width ``11`` the port
   stays link-down.
 - When ``phy_link_up`` falls, the words received on every active lane up to then
@@ -226,7 +235,9 @@ a beat or of any 512-bit word lies in bits ``[8k+7:8k]``.
   word, flit byte ``2+k`` in payload byte ``k``. A 68B flit carries no PBR ID and
   takes its route from the ``ROUTE_68B`` register. Sixteen 68B flits fill exactly
   17 beats, so the flit group (the unit after which a flit again starts at a beat
-  boundary) is 17 beats for 68B and 4 beats (one flit) for 256B.
+  boundary) is 17 beats for 68B and 4 beats (one flit) for 256B. ``G`` is the
+  number of words per lane in a flit group: 4, 8 or 16 for 256B at x8, x4 or
+  x2, and 17, 34 or 68 for 68B.
 
 Routing
 ~~~~~~~
@@ -298,8 +309,9 @@ requests on consecutive edges only the first can be served.
   0. Pair 1 of a 68B slot and the other half return undefined data.
 - ``switch_rd_data`` holds the last data returned until the next ``switch_rd_valid``,
   and is 0 after a core reset.
-- A served request with ``switch_rd_release`` = 1 returns the slot to the free
-  list after the read.
+- A served request with ``switch_rd_release`` = 1 frees the slot at the edge
+  that samples it (cycle ``t`` under `Shared buffer and slots`_), and its read
+  still returns the slot's data.
 
 AXI4-Lite front end
 -------------------
@@ -310,9 +322,10 @@ which performs it and answers. A write needs both ``axi_awvalid`` and
 one cycle once the write has been performed, and ``axi_bvalid`` follows in the
 next cycle. A read raises ``axi_arready`` for one cycle once it has been
 performed, and ``axi_rvalid`` follows in the next cycle. The number of cycles
-before a ready is not fixed (about 6 ``axi_clk`` cycles), so a master must not
-count on it. The next access begins only after the response of the previous one
-has been taken. When a write and a read are both pending as the front end picks
+before a ready is not fixed: about 6, and at most 16 ``axi_clk`` cycles after
+the access is presented to a free front end, unless a reset intervenes. The
+next access begins only after the response of the previous one has been
+taken. When a write and a read are both pending as the front end picks
 its next access, the write goes first, so a read of the same register returns
 the written value.
 
@@ -384,20 +397,20 @@ Reset of one domain
    holds from this port when ``switch_port_ready`` falls. The rx side keeps
    counting words on every lane but stores none until the core side is back. It
    then resumes at a flit-group boundary common to all lanes, at most
-   ``4 + 2 x ceil(16/G)`` groups after ``switch_port_ready`` rises (``G`` is the
-   number of words per lane in a flit group: 4, 8 or 16 for 256B at x8, x4 or
-   x2, and 17, 34 or 68 for 68B). So the framing is kept and the first flit after the reset
+   ``4 + 2 x ceil(16/G)`` groups (``G`` as under `Flit formats`_) after the
+   group that the leading active lane is in when ``switch_port_ready`` rises.
+   So the framing is kept and the first flit after the reset
    is a whole flit at a group boundary, with every later flit in stream order.
    ``switch_port_ready`` rises at most 8 cycles after ``core_rst_n`` rises.
    Requests and descriptor handshakes before that are ignored and not counted.
    An AXI access that was pending during the reset is held and performed after
-   the core side is back, and is answered within 20 ``axi_clk`` cycles after
-   ``core_rst_n`` rises. If the core side had performed it just before the
-   reset, it is performed once more, or it is answered within 3 ``axi_clk``
-   cycles after ``core_rst_n`` fell and the reset then clears its effect on
-   ``ROUTE_68B`` and the counters. A repeated write leaves the same state and
-   a read has no side effect, so only a repeated counter clear can be seen: it
-   also clears the events counted between the end of the reset and the
+   the core side is back, and its readies rise within 20 ``axi_clk`` cycles
+   after ``core_rst_n`` rises. If the core side had performed it just before
+   the reset, it is performed once more, or its readies rise within 4
+   ``axi_clk`` cycles after ``core_rst_n`` fell and the reset then clears its
+   effect on ``ROUTE_68B`` and the counters. A repeated write leaves the same
+   state and a read has no side effect, so only a repeated counter clear can be
+   seen: it also clears the events counted between the end of the reset and the
    repeat.
 
 ``rx_rst_n`` alone
@@ -427,7 +440,8 @@ When the link goes down, or on an rx reset, every flit whose beats are all
 complete is delivered. A flit that has at least one complete beat but not all is
 discarded, its slot is freed and it counts in ``PARTIAL_FLITS``, even when it
 was already being dropped for want of a slot or a descriptor place (it then
-counts in both). Only a 256B flit can be in that state. At most one flit
+counts in both). A 68B flit in that state never took a slot, so it counts in
+``PARTIAL_FLITS`` alone. At most one flit
 is cut at a time. A core reset loses flits without counting them, and a
 link-down that comes after a core reset but before delivery has resumed cuts
 no flit that counts.
@@ -452,6 +466,8 @@ Where requests meet
      - the value before or after the event is returned (order free)
    * - AXI read and write to one register pending together
      - the write is performed first
+   * - ``ROUTE_68B`` write while 68B flits arrive
+     - a flit whose first beat reaches the PHY after the write's ``axi_bvalid`` uses the new value
    * - retrain during a flit
      - as link-down: the cut flit counts in ``PARTIAL_FLITS``, later words wait for the new aligned starts
    * - request or descriptor handshake in the first cycle after a core reset ends
@@ -471,6 +487,9 @@ Throughput and latency
   after the lane-buffer read that completed the last beat the word touches (for
   a 68B flit, the beat that holds its last bytes). This is held by an assertion
   in the RTL, since the read is not visible at the ports.
+- When no descriptor was presented in the cycle before, a flit's descriptor is
+  presented at most 2 ``rx_clk`` cycles plus 13 ``core_clk`` cycles after the
+  ``rx_clk`` edge that samples its last word.
 - A served read returns its data within 6 cycles of its request.
 
 Modes
