@@ -189,6 +189,12 @@ Every crossing is one of these:
      - data
      - inside the two-clock macros
 
+Bit 6 of a Gray pointer equals bit 6 of the binary pointer, so synthesis keeps
+one register for both, and that bit crosses from the register that the
+netlists name ``write_pointer[6]``. The sign-off configurations list that
+register alone; bits 5 to 0 of the binary pointer are the lane buffer's write
+address and never leave ``rx_clk``.
+
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` (0.9
 ns, below both periods) with ``set_false_path -hold``. Each reset is synchronized
 in its own domain and used synchronously, since the ASAP7 scan flops have no

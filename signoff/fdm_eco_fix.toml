@@ -134,5 +134,5 @@ reason = "each asynchronous reset pin enters only its own domain's two-stage res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane*.u_lane_write.write_pointer"]
-reason = "the top bit of a Gray code equals the top bit of the binary count, so synthesis keeps one register for both and the binary pointer's top bit crosses in its place"
+from = ["gen_lane*.u_lane_write.write_pointer[6]"]
+reason = "bit 6 of each lane's Gray write pointer: the top bit of a Gray code equals the top bit of the binary count, so synthesis keeps one register for both, which the netlists name after the binary pointer's bit 6; bits 5 to 0 of the binary pointer are the lane buffer's write address and do not cross"
