@@ -140,9 +140,9 @@ Insertion delay and skew
 A top budgets each clock's insertion delay into its own tree and its
 port timing. The figures below are the clock report's on the final database
 of the base revision, in ps: the least, mean and largest latency over the
-register clock pins (SRAMs left out), and their spread. Release 1.2 is run
-``route11``, release 1.1 run ``route10`` and release 1.0 run ``route9``,
-whose ``axi_clk`` was not reported.
+register clock pins (SRAMs left out), and their spread. Release 1.3 is run
+``route13``, release 1.2 run ``route11``, release 1.1 run ``route10`` and
+release 1.0 run ``route9``, whose ``axi_clk`` was not reported.
 
 .. list-table::
    :header-rows: 1
@@ -150,79 +150,88 @@ whose ``axi_clk`` was not reported.
    * - clock
      - corner
      - registers
-     - release 1.2 min / mean / max
-     - 1.2 skew
+     - release 1.3 min / mean / max
+     - 1.3 skew
+     - release 1.2 mean / skew
      - release 1.1 mean / skew
      - release 1.0 mean / skew
    * - ``core_clk``
      - SS
      - 6,896
-     - 285.7 / 301.4 / 317.4
-     - 31.7
+     - 287.6 / 304.7 / 324.3
+     - 36.7
+     - 301.4 / 31.7
      - 303.4 / 43.6
      - 397.3 / 48.6
    * - ``core_clk``
      - FF
      - 6,896
-     - 170.8 / 184.4 / 202.3
-     - 31.6
+     - 172.4 / 185.9 / 209.3
+     - 36.9
+     - 184.4 / 31.6
      - 185.6 / 29.0
      - 227.6 / 47.3
    * - ``rx_clk``
      - SS
      - 1,301
-     - 205.3 / 214.6 / 225.7
-     - 20.4
+     - 206.3 / 214.4 / 226.0
+     - 19.6
+     - 214.6 / 20.4
      - 210.7 / 20.9
      - 206.8 / 29.5
    * - ``rx_clk``
      - FF
      - 1,301
-     - 123.4 / 127.6 / 144.4
-     - 21.0
+     - 123.0 / 128.2 / 144.3
+     - 21.3
+     - 127.6 / 21.0
      - 126.5 / 24.4
      - 119.8 / 25.3
    * - ``axi_clk``
      - SS
      - 98
-     - 82.1 / 85.6 / 89.5
-     - 7.4
+     - 82.5 / 86.8 / 90.4
+     - 7.9
+     - 85.6 / 7.4
      - 86.6 / 5.0
      - not reported
    * - ``axi_clk``
      - FF
      - 98
-     - 48.6 / 51.7 / 55.0
-     - 6.4
+     - 48.6 / 52.7 / 56.0
+     - 7.4
+     - 51.7 / 6.4
      - 52.3 / 4.9
      - not reported
 
-The 943 ps revision keeps its base's tree in every release. Its sign-off
-run reads the same ``core_clk`` mean latency and skew as the base's
-(release 1.2: 301.4 and 31.7 ps at SS; release 1.1: 303.4 and 43.6 ps;
-release 1.0: skew 48.7 ps). The clock arrivals that sign-off records for
-each clock and corner equal the base's, but for ``core_clk`` in release
-1.2, which is up to 0.001 ps earlier (the ECO round changed four cells;
-which of them moves the clock was not traced). At TT, sign-off's mean
-arrivals in release 1.2 are 226.4 ps on ``core_clk``, 159.0 ps on
-``rx_clk`` and 63.8 ps on ``axi_clk``.
+The 943 ps revision keeps its base's tree in every release, and each fix
+revision keeps the tree of the database it changes (sign-off's frozen
+clock tree). In release 1.3 sign-off reads a ``core_clk`` mean latency and
+skew at SS of 304.7 and 36.9 ps for both base-layer revisions and 304.8 and
+36.7 ps for both fix revisions (release 1.2: 301.4 and 31.7 ps; release
+1.1: 303.4 and 43.6 ps; release 1.0: skew 48.7 ps). The fix revisions'
+clock nets keep every pin and wire of their start, and their clock-pin
+arrivals at SS lie within 0.513 ps of it (``make clock-compare``); we take
+the difference to be the coupling of the new wires beside them. At TT,
+sign-off's mean arrivals in release 1.3 are 228.5 ps on ``core_clk``,
+159.1 ps on ``rx_clk`` and 64.7 ps on ``axi_clk``.
 
-What changed from release 1.1, for a top:
+What changed from release 1.2, for a top:
 
-- ``core_clk`` arrives 2.0 ps earlier at SS and 1.2 ps earlier at FF, and
-  its spread at SS falls from 43.6 to 31.7 ps; at FF it rises from 29.0 to
-  31.6 ps. The repair stage now brings each clock gate's registers back to
-  the ungated registers on the extracted wires.
-- ``rx_clk`` arrives 3.9 ps later at SS and 1.1 ps later at FF, with less
-  spread; ``axi_clk`` 0.6 to 1.0 ps earlier, with 2.4 ps more spread at SS.
+- ``core_clk`` arrives 3.3 ps later at SS and 1.5 ps later at FF, and its
+  spread rises from 31.7 to 36.7 ps at SS and from 31.6 to 36.9 ps at FF.
+  The tree was built anew on the placement with spare cells, and the rise
+  was not traced further (``runs/spare_cost.rst``).
+- ``rx_clk`` arrives 0.2 ps earlier at SS and 0.6 ps later at FF, with
+  about the same spread; its leaf buffer that drove no load is gone.
+  ``axi_clk`` arrives 1.2 ps later at SS and 1.0 ps later at FF.
 - The block's input and output budgets count from the mean arrival
-  (section "Port budgets"), so a top balanced to release 1.1 moves by these
-  few picoseconds; one balanced to release 1.0 moves by about 96 ps on
-  ``core_clk`` at SS.
-- Each clock port drives one BUFx16f placed at its pin, as in release 1.1.
+  (section "Port budgets"), so a top balanced to release 1.2 moves by these
+  few picoseconds.
+- Each clock port drives one BUFx16f placed at its pin, as in release 1.2.
   The port's load is that buffer's input.
-- Port-register skew, worst over every clock and corner, is 18.0 ps
-  (release 1.1: 19.9 ps), against the specification's 5% of the period.
+- Port-register skew, worst over every clock and corner, is 23.4 ps
+  (release 1.2: 18.0 ps), against the specification's 5% of the period.
 
 Resets
 ------

@@ -80,6 +80,11 @@ flow run at the same time, so the dry runs below say what shared it.
      - the three sign-off groups of run ``route12`` at five threads each, a
        second sign-off run at five jobs, the timing probes and the pictures
        at two threads, CI at priority 10 with ``HOME`` empty
+   * - ca50113
+     - 18 min (18:46)
+     - 20 of 20 passed
+     - the ECO group of run ``route13`` at five threads, CI with ``HOME``
+       empty
 
 The times of 88e5f0d to 2a1a1c5 were read again from the clean clones'
 logs and build folders (first and last file written). That of 2b4c85b is

@@ -309,6 +309,18 @@ something is beside this file, with the run time of ``make signoff``
      - 35,340
      - 5,721.9 (cells, sign-off)
      - ``spare1.rst``
+   * - ``route13``
+     - 7baa3b2, one ``make signoff`` from an empty build folder, the build
+       of release 1.3
+     - GDS of the four revisions, the whole sign-off run of each
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 router markers in every revision
+     - 35,340
+     - 5,721.9 (cells, sign-off)
+     - ``route13.rst``
    * - ``route12``
      - 6b4b443, one ``make signoff`` from an empty build folder, one step
        completed by hand
@@ -395,3 +407,6 @@ What the runs decided
 - ``route12``: one ``make signoff`` built and signed off the four
   revisions of release 1.3, but its patched synthesis needed a hand copy of
   its netlist, so it is not the release build (``route12.rst``).
+- ``route13``: one ``make signoff`` of 7baa3b2 built the four revisions of
+  release 1.3 with no hand step and read every figure of ``route12``
+  again (``route13.rst``).

@@ -1,7 +1,15 @@
 Run time of make signoff
 ========================
 
-One ``make signoff`` must fit about four hours. Run ``route12``, one ``make
+One ``make signoff`` must fit about four hours. Run ``route13``, the build
+of release 1.3, one ``make signoff NUM_CORES=10`` of 7baa3b2 from an empty
+``build/`` that builds and signs off all four revisions, ran from 16:26:38
+to 19:07:29 (2 h 41 min) under ``/usr/bin/time``, which read a peak
+resident set of 25,050,700 kB (23.9 GiB). Beside it ran two one-thread
+crossing checks and a CI dry run (``route13.rst``), and its stage times are
+in that record.
+
+Run ``route12``, one ``make
 signoff NUM_CORES=10`` of 6b4b443 from an empty ``build/`` that builds and
 signs off all four revisions, ran from 05:38:18 to 08:23:27 (2 h 45 min)
 under ``/usr/bin/time``, which read a peak resident set of 25,110,120 kB (23.9 GiB). Its
