@@ -399,16 +399,13 @@ estimate.
 What is not signed off
 ----------------------
 
-Both revisions of release 1.2 are signed off (SIGNOFF PASS) on the
-databases of run ``route11``, one uninterrupted ``make signoff`` of build
-commit 5787441 from an empty build folder, and ``signoff run --release``
-passed for both configurations from a clean clone of release commit
-801d615. Release 1.2 is what a top integrates today.
-
-The base layers of the next release, 1.3, carry spare cells, and its two fix
-revisions carry the next stepping's change as a metal-only change on them
-(interface specification, section "Revisions"). Run ``route12`` built and
-signed off its four revisions from one ``make signoff`` of 6b4b443, with one
-step completed by hand (``runs/route12.rst``); release 1.3 itself is not
-built yet, so its figures do not appear above. The README lists every open
-item.
+The four revisions of release 1.3 are signed off (SIGNOFF PASS) on the
+databases of run ``route13``, one uninterrupted ``make signoff`` of build
+commit 7baa3b2 from an empty build folder, and ``signoff run --release``
+passed for all four configurations from a clean clone of release commit
+f2313d0 (``runs/route13.rst``). Its base layers carry spare cells, and its
+two fix revisions carry the next stepping's change as a metal-only change on
+them (interface specification, section "Revisions"). Release 1.3 is what a
+top integrates today. Release 1.2 (run ``route11``, build commit 5787441,
+release commit 801d615) has the two base-layer revisions without spares and
+stays buildable from its commit. The README lists every open item.

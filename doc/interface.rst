@@ -502,9 +502,10 @@ clock domain, and every clock gate passes the clock while ``scan_en`` is 1.
 Revisions
 ---------
 
-Four revisions are built. The fix revisions carry a change for the next switch
-stepping and differ from the base revisions only in the ``ID`` value and in the
-port field of a route miss.
+Four revisions are built, all four in release 1.3 (build commit 7baa3b2, run
+``route13``); release 1.2 has ``fdm`` and ``fdm_eco`` only. The fix revisions
+carry a change for the next switch stepping and differ from the base revisions
+only in the ``ID`` value and in the port field of a route miss.
 
 .. list-table::
    :header-rows: 1

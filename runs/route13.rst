@@ -121,7 +121,7 @@ it, ``signoff run --only crossings`` at one job passed 12 of 12 items on
 this run's placed database and on the final databases of ``fdm`` and
 ``fdm_fix``, and the entry matched exactly eight crossings, one from each
 lane's bit-6 register into ``u_lane_read.gen_lane[L].u_pointer_sync.stage_1[6]``.
-The release runs below check all four final databases.
+The release runs below checked all four final databases.
 
 ``crossing_probe.tcl`` feeds lane 0's first synchronizer stage of bit 5
 from the QN of binary pointer bit 5 instead of the Gray bit, on a copy of
@@ -130,6 +130,32 @@ new one failed with one unlisted crossing,
 ``gen_lane[0].u_lane_write.write_pointer[5]`` to
 ``u_lane_read.gen_lane[0].u_pointer_sync.stage_1[5]``. The probe ran on the
 placed database only, not on a routed one.
+
+Release runs
+------------
+
+Release commit f2313d0 adds this record, the rows of ``runs.rst``,
+``runtime.rst`` and ``ci_runs.rst``, and the integration notes' clock tables
+to main. In a clean clone of it with ``build/`` linked to a new folder
+holding only this run's stamps, ``make fix_eco fix_base fix_synth eco
+final`` printed "up to date" with the hashes above for all eleven stages.
+With ``build/`` of that clone linked to this run's folder, ``signoff run
+--release -j 4`` ran on the four configurations side by side from 19:11
+to 19:40:
+
+::
+
+   SIGNOFF PASS fdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fdm_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fdm_fix: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fdm_eco_fix: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Goals passed 7 of 7, 6 of 6, 8 of 8 and 5 of 5. The lock reads not
+applicable because the clone lies outside the project's folder tree, where
+the locked files are not found; ``signoff lock`` in the project's checkout
+passed at ca50113. In each of the four, the crossing check passed 12 of 12
+items, and the lane write-pointer entries matched 48 Gray-pointer crossings
+and 8 bit-6 crossings.
 
 Pictures
 --------
