@@ -85,6 +85,10 @@ flow run at the same time, so the dry runs below say what shared it.
      - 20 of 20 passed
      - the ECO group of run ``route13`` at five threads, CI with ``HOME``
        empty
+   * - 22c8fca
+     - 16 min (20:07)
+     - 20 of 20 passed
+     - nothing else, CI with ``HOME`` empty
 
 The times of 88e5f0d to 2a1a1c5 were read again from the clean clones'
 logs and build folders (first and last file written). That of 2b4c85b is

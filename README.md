@@ -143,7 +143,8 @@ through placement at 14 threads and `make check-floorplan` (which includes the s
 spare check and the patched bench (`make fix-bench-rejects-old-rtl`, which must fail on release
 1.2's RTL) also run on a bad input, where they must fail. It ends with `ci: N passed, M failed` (20
 steps). Dry runs of 5787441 took 11 min with little else running, of b1e9936 21 min beside three
-sign-off runs, and of ca50113 18 min beside one (`runs/ci_time.rst`, `runs/ci_runs.rst`).
+sign-off runs, of ca50113 18 min beside one and of 22c8fca 16 min alone (`runs/ci_time.rst`,
+`runs/ci_runs.rst`).
 
 `make signoff` rebuilds every stage to GDS, then signs off the four revisions in three groups side
 by side (base; ECO round and its metal-only change; patched synthesis and the base's metal-only
